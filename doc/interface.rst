@@ -1,0 +1,516 @@
+Moshi-OSP interface
+===================
+
+Moshi-OSP sits between the FTL cores, the buffer manager and four flash
+interface controllers (FIC). The FTL sends one page descriptor per bit-page.
+The block pairs the bit-pages of each TLC or QLC wordline, fetches their data
+from the buffer manager, programs the wordline with one one-shot program, and
+releases the buffers once the wordline is safe. This document gives what is
+seen at the ports and registers, at the level needed to write a testbench.
+The sizes below are those of ``rtl/osp_pkg.sv`` with ``SLOTS`` = 32.
+
+Conventions
+-----------
+
+All ``clk`` ports are sampled on the rising edge of ``clk``. A valid/ready
+transfer happens in a cycle in which both ``valid`` and ``ready`` are 1. A
+source holds ``valid`` and its data stable from the cycle it raises ``valid``
+until the transfer. Moshi-OSP never makes ``valid`` wait for ``ready``, and
+its ``ready`` outputs come from flops. Ports without ``ready`` (``chN_sts``)
+are always taken. Bit fields are given LSB first; reserved bits are driven 0
+by Moshi-OSP and ignored on inputs.
+
+Ports
+-----
+
+Wide ports sit on the south edge, west to east in the order of the table,
+each bus LSB west. APB, clocks, resets, scan and test pins sit on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - descriptor handshake
+   * - ``desc_data``
+     - in
+     - 64
+     - ``clk``
+     - page descriptor
+   * - ``chN_cmd_valid``, ``chN_cmd_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - command handshake to FIC N (N = 0 to 3)
+   * - ``chN_cmd``
+     - out
+     - 48
+     - ``clk``
+     - flash command
+   * - ``chN_dat_valid``, ``chN_dat_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - program data handshake
+   * - ``chN_dat``, ``chN_dat_last``
+     - out
+     - 32, 1
+     - ``clk``
+     - program data word, last word of a page
+   * - ``chN_sts_valid``, ``chN_sts``
+     - in
+     - 1, 16
+     - ``clk``
+     - status from FIC N, always taken
+   * - ``din_valid``, ``din_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - page data beat handshake
+   * - ``din_data``, ``din_chan``, ``din_last``
+     - in
+     - 128, 2, 1
+     - ``clk``
+     - data beat, its channel, last beat of a chunk
+   * - ``din_req_valid``, ``din_req_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - data request handshake
+   * - ``din_req``
+     - out
+     - 32
+     - ``clk``
+     - data request
+   * - ``rel_valid``, ``rel_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - release handshake
+   * - ``rel_data``
+     - out
+     - 32
+     - ``clk``
+     - buffer release
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1, 1, 1
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - ``pclk``
+     - APB3 address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB3 read data, ready, error
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - 
+     - main clock, 800 MHz; reset, active low
+   * - ``pclk``, ``presetn``
+     - in
+     - 1, 1
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``; reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 
+     - scan shift enable; test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     - 
+     - scan chains (``shift`` mode only)
+
+Both ``scan_en`` and ``test_mode`` must be 0 in functional use.
+
+Page descriptor
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - handle
+     - buffer handle of the page's data in the buffer manager
+   * - 17:16
+     - bit-page
+     - 0 to 2 for TLC, 0 to 3 for QLC
+   * - 25:18
+     - wordline
+     - wordline within the block, 0 first
+   * - 37:26
+     - block
+     - block on the die-plane
+   * - 38
+     - plane
+     -
+   * - 41:39
+     - die
+     -
+   * - 43:42
+     - channel
+     - the channel (and partition) that programs the page
+   * - 47:44
+     - stream
+     - host stream, carried for the FTL's bookkeeping only
+   * - 48
+     - QLC
+     - cell mode: 0 TLC, 1 QLC
+   * - 49
+     - last
+     - the wordline is the last of its block
+   * - 63:50
+     - reserved
+     -
+
+A wordline is identified by its tag (channel, die, plane, block, wordline).
+A block belongs to one die-plane, so its wordlines program on that die-plane.
+The ``last`` flag is taken from each descriptor of the wordline and ORed.
+
+The FTL's bound
+---------------
+
+The block holds descriptors in finite storage, so the FTL must keep the
+following rules for each channel. The testbench's normal traffic keeps them.
+
+1. At most ``SLOTS`` wordlines are partly sent (some but not all of their
+   bit-pages sent).
+2. Every bit-page of a wordline is sent before any bit-page of the next
+   wordline of the same block. Wordlines of different blocks may interleave
+   freely, and the bit-pages of one wordline may come in any order.
+3. At most 31 blocks are open. A block opens with its first descriptor and
+   closes when the release of its last wordline has been posted.
+4. Every open block is continued and finally closed with wordlines that carry
+   the ``last`` flag.
+5. The first wordline sent of a block is wordline 0, and wordlines follow in
+   ascending order with no gap.
+
+A descriptor whose handle is already held by the block is a fault of the
+FTL, and its outcome is undefined. Traffic that breaks rules 1 to 4 can stall
+the descriptor port. The stall is visible in ``CHn_STATUS`` (queue full with
+every queued descriptor deferred), and no descriptor is lost: the stalled
+descriptors are taken once the FTL completes the wordlines that it opened.
+
+Flash commands and data
+-----------------------
+
+Each channel's commands are 48 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - handle (program-setup only, else 0)
+   * - 17:16
+     - bit-page (program-setup only, else 0)
+   * - 25:18
+     - wordline
+   * - 37:26
+     - block
+   * - 38
+     - plane
+   * - 41:39
+     - die
+   * - 42
+     - QLC
+   * - 43
+     - reserved
+   * - 47:44
+     - opcode: 1 program-setup, 2 program-confirm, 3 read-verify
+
+A one-shot program of a wordline is, on the command port, one program-setup
+for each bit-page in ascending bit-page order, followed by one
+program-confirm. On the data port each program-setup has exactly 4,096 words
+(16 KiB), in the order of the setups, with ``chN_dat_last`` on the last word
+of each page. Data words of a page may start before or after its setup has
+been taken; the FIC pairs the k-th page of data with the k-th program-setup.
+The command port may run ahead of the data port by at most eight
+program-setups. A read-verify has no data.
+
+The FIC executes a die-plane's operations in command order. For every
+program-confirm it later returns one program status, and for every
+read-verify one verify status. A die-plane has at most one operation in
+flight, so a status is matched to its operation by die and plane alone.
+
+.. list-table:: Status word ``chN_sts``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - die
+   * - 3
+     - plane
+   * - 4
+     - kind: 0 program, 1 read-verify
+   * - 5
+     - result: 0 pass, 1 fail
+   * - 15:6
+     - reserved
+
+A status for a die-plane with no operation in flight, or of the wrong kind,
+is ignored.
+
+Program order and retention
+---------------------------
+
+Within a block, wordlines program in ascending order: wordline n is sent to
+the FIC only after the program status of wordline n-1 has been received.
+Across blocks and die-planes the order is free. A die-plane has at most one
+program or verify in flight.
+
+Read-verify of wordline n is sent after the program status of wordline n+1 of
+its block has been received, or right after n's own program status if n
+carries the ``last`` flag. When the verify status of n arrives, the block
+posts one release word for each bit-page of n, in ascending bit-page order.
+A failed program does not stop the block: wordline n+1 may follow, n is
+still verified, and its pages are released with the fail code whatever the
+verify returns. A failed verify releases with the fail code. Each handle
+that was accepted is released exactly once, by a program release or a
+reject.
+
+A wordline 0 (the first of a new block) is sent to the FIC only while fewer
+than 31 of the channel's 32 retention entries wait for a successor.
+
+Release word
+------------
+
+.. list-table:: ``rel_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - handle
+   * - 17:16
+     - bit-page
+   * - 19:18
+     - channel
+   * - 21:20
+     - code: 0 pass, 1 fail (program or verify), 2 reject
+   * - 31:22
+     - reserved
+
+The retention latency, from the cycle in which a verify status is valid at a
+``chN_sts`` pin to the cycle in which the first release word of that
+wordline is valid at ``rel_``, is at most 6 cycles when ``rel_ready`` is 1
+and no other release is pending. The design gives 5.
+
+Rejects
+-------
+
+A descriptor that hits an open slot is rejected when its bit-page is already
+set in the slot, when its cell mode differs from the slot's, or when it names
+bit-page 3 of a TLC wordline. A rejected descriptor changes no slot. Its
+handle is released once, with the reject code, and ``CHn_REJECTS`` counts
+it. Rejects of one channel are released in arrival order; their order
+against other releases is free.
+
+Data requests and beats
+-----------------------
+
+.. list-table:: ``din_req``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - handle of the page
+   * - 19:16
+     - chunk, 0 to 15 (1 KiB each, in page order)
+   * - 21:20
+     - channel
+   * - 31:22
+     - reserved
+
+The buffer manager answers each request with exactly 64 beats of 128 bits on
+``din_``, with ``din_chan`` set to the request's channel and ``din_last`` on
+the 64th beat. Bits 31:0 of a beat are the first data word of the four that
+it carries. For one channel, chunks return in request order and their beats
+in order. Beats for different channels may interleave in any way.
+
+A channel requests a chunk only when its 8 KiB staging buffer has room for
+it, so ``din_ready`` stays 1 outside reset. A channel requests the chunks of
+its pages in the order in which the pages are programmed. The top merges the
+four request streams round-robin, one request per cycle.
+
+Descriptor gather
+-----------------
+
+The gather takes at most one descriptor every two cycles, and keeps up to 64
+descriptors per channel. A descriptor for a channel whose queue is full
+waits at ``desc_`` and holds ``desc_ready`` low for every channel. Queued
+descriptors of a channel are offered to its partition oldest first. A
+deferred descriptor stays queued, marked, and is not offered again until the
+partition reports a change that may let it in (a slot or records freed, a
+retention entry freed, a wordline programmed). Descriptors of one channel are
+accepted in queue order except that deferred ones may be overtaken. The
+order between channels is free.
+
+Slots and records
+-----------------
+
+Each partition pairs descriptors into ``SLOTS`` open-wordline slots. A
+descriptor is compared with every slot's tag in one cycle:
+
+- A hit with a new bit-page of the slot's cell mode sets the bit-page and
+  stores the descriptor in a reserved record.
+- A hit that would be rejected is rejected (see Rejects).
+- A miss opens a slot only when all three hold: the free records cover the
+  whole wordline (three for TLC, four for QLC), a wordline other than 0 finds
+  wordline n-1 of its block in a slot or held for retention, and a slot is
+  free. The lowest free slot is taken. Otherwise the descriptor is deferred.
+
+A slot whose bit-pages are all set is complete. Complete wordlines are
+programmed round-robin over the die-planes that are idle, subject to the
+program order above. When a wordline's program-setups are issued, its slot
+and records are freed.
+
+Configuration and status registers
+----------------------------------
+
+APB3 on ``pclk``, 32-bit, word addresses; ``apb_paddr[1:0]`` is ignored.
+``apb_pready`` is 1 except while ``presetn`` is in reset. ``apb_pslverr``
+is 1 for an access to an address outside the map, which reads 0 and writes
+nothing. N is the channel, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4F535031
+     - identification
+   * - 0x010 + 4N
+     - ``CHn_CFG``
+     - RW
+     - 0x3
+     - [0] enable, [1] verify enable, [31:2] reserved
+   * - 0x020 + 4N
+     - ``CHn_STATUS``
+     - RO
+     - 0
+     - [6:0] queued descriptors, [13:7] of them deferred, [14] queue full
+       with all deferred (stall), [20:15] open slots, [26:21] retention
+       entries in use
+   * - 0x030 + 4N
+     - ``CHn_REJECTS``
+     - RO
+     - 0
+     - rejected descriptors, 32-bit, wraps
+   * - 0x040 + 4N
+     - ``CHn_FAILS``
+     - RO
+     - 0
+     - wordlines released with the fail code, 32-bit, wraps
+   * - 0x050 + 4N
+     - ``CHn_PROGRAMS``
+     - RO
+     - 0
+     - program-confirms issued, 32-bit, wraps
+
+``enable`` = 0 makes the partition defer every descriptor and start no new
+wordline. Programs, verifies and releases already under way complete.
+``verify enable`` = 0 skips the read-verify: the wordline is released with
+the pass code (or the fail code after a failed program) when it would have
+been verified.
+
+A write to ``CHn_CFG`` is carried to the ``clk`` domain by one synchronized
+request and acknowledge, and is loaded into the channel's own ``clk``
+registers only while the channel is between wordlines (no program-setup or
+confirm pending). A later write before the load takes over. The status
+registers are snapshots taken in the ``clk`` domain by the same kind of
+handshake and are at most about 1 us old when read.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized by
+two flops in their own domain. Every register has a synchronous reset. A
+domain is in reset from at most four of its clock cycles after its pin falls
+until at least two cycles after the pin rises. While ``clk`` logic is in
+reset, ``desc_ready``, ``din_ready``, ``din_req_valid``, ``rel_valid``,
+``chN_cmd_valid`` and ``chN_dat_valid`` are 0. While ``pclk`` logic is in
+reset, ``apb_pready`` is 0.
+
+``rst_n`` alone abandons all work in flight: queued descriptors, slots,
+staged data and retention entries are dropped with no release. The buffer
+manager and the four FICs must be reset with ``rst_n``: the buffer manager
+sends no beat of an earlier request afterwards, and each FIC drops partial
+pages and returns no status for commands taken before the reset. The
+channel configuration returns to its reset value (0x3); the ``CHn_CFG``
+registers on the ``pclk`` side keep their value, and the next write loads
+them.
+
+``presetn`` alone resets the APB registers only. The channels keep their
+loaded configuration, and traffic continues unchanged. The ``CHn_CFG``
+registers then read their reset value until the next write, which is loaded
+as usual; no load starts from the reset itself.
+
+After either reset ends, the first access is served normally: a transfer
+offered in the first cycle after the domain leaves reset waits only for its
+``ready``.
+
+In ``shift`` mode (``test_mode`` = 1) both reset synchronizers are bypassed,
+so the tester drives reset directly.
+
+Hazards and their outcome
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where requests meet
+     - outcome
+   * - two descriptors for one slot
+     - taken one at a time in offer order; the second sees the first
+   * - last free slot or records
+     - the earlier offer takes them; the later one is deferred
+   * - two complete wordlines on one die-plane
+     - the lower block in round-robin order goes first; order is free
+   * - retention entries
+     - a new chain waits while 31 entries wait for a successor
+   * - staging bank written and read in one cycle
+     - the write goes first, the read takes the next free cycle
+   * - four requests at the merge
+     - round-robin, one request per cycle
+   * - several wordlines ready to release
+     - order is free; the words of one wordline are consecutive
+   * - reject and program release together
+     - order is free
+
+Scan
+----
+
+In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk``
+at 100 MHz) the chains shift on the rising edge. ``scan_in[4N+3:4N]`` and
+``scan_out[4N+3:4N]`` are the four chains of partition N, ``scan_in[19:16]``
+the top's four ``clk`` chains and ``scan_in[20]`` its ``pclk`` chain. The
+ASAP7 scan flop has only an inverted output, so a chain may invert; the
+chain lengths and polarities are listed by the flow in its scan report.
