@@ -1,0 +1,983 @@
+// Moshi-OSP top-level testbench
+module osp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import osp_pkg::*;
+  import osp_ref_pkg::*;
+
+  localparam longint STUCK_CYCLES = 20000;
+
+  // clocks and resets
+  real  period_ns = 1.25;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  // ports
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+  logic [3:0]   ch_cmd_valid;
+  logic [3:0]   ch_cmd_ready;
+  logic [47:0]  ch_cmd [4];
+  logic [3:0]   ch_dat_valid;
+  logic [3:0]   ch_dat_ready;
+  logic [31:0]  ch_dat [4];
+  logic [3:0]   ch_dat_last;
+  logic [3:0]   ch_sts_valid;
+  logic [15:0]  ch_sts [4];
+  logic         din_valid;
+  logic         din_ready;
+  logic [127:0] din_data;
+  logic [1:0]   din_chan;
+  logic         din_last;
+  logic         din_req_valid;
+  logic         din_req_ready;
+  logic [31:0]  din_req;
+  logic         rel_valid;
+  logic         rel_ready;
+  logic [31:0]  rel_data;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [20:0]  scan_out;
+
+  moshi_osp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (21'd0),
+    .scan_out      (scan_out),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .ch0_cmd_valid (ch_cmd_valid[0]),
+    .ch0_cmd_ready (ch_cmd_ready[0]),
+    .ch0_cmd       (ch_cmd[0]),
+    .ch0_dat_valid (ch_dat_valid[0]),
+    .ch0_dat_ready (ch_dat_ready[0]),
+    .ch0_dat       (ch_dat[0]),
+    .ch0_dat_last  (ch_dat_last[0]),
+    .ch0_sts_valid (ch_sts_valid[0]),
+    .ch0_sts       (ch_sts[0]),
+    .ch1_cmd_valid (ch_cmd_valid[1]),
+    .ch1_cmd_ready (ch_cmd_ready[1]),
+    .ch1_cmd       (ch_cmd[1]),
+    .ch1_dat_valid (ch_dat_valid[1]),
+    .ch1_dat_ready (ch_dat_ready[1]),
+    .ch1_dat       (ch_dat[1]),
+    .ch1_dat_last  (ch_dat_last[1]),
+    .ch1_sts_valid (ch_sts_valid[1]),
+    .ch1_sts       (ch_sts[1]),
+    .din_valid     (din_valid),
+    .din_ready     (din_ready),
+    .din_data      (din_data),
+    .din_chan      (din_chan),
+    .din_last      (din_last),
+    .din_req_valid (din_req_valid),
+    .din_req_ready (din_req_ready),
+    .din_req       (din_req),
+    .ch2_cmd_valid (ch_cmd_valid[2]),
+    .ch2_cmd_ready (ch_cmd_ready[2]),
+    .ch2_cmd       (ch_cmd[2]),
+    .ch2_dat_valid (ch_dat_valid[2]),
+    .ch2_dat_ready (ch_dat_ready[2]),
+    .ch2_dat       (ch_dat[2]),
+    .ch2_dat_last  (ch_dat_last[2]),
+    .ch2_sts_valid (ch_sts_valid[2]),
+    .ch2_sts       (ch_sts[2]),
+    .ch3_cmd_valid (ch_cmd_valid[3]),
+    .ch3_cmd_ready (ch_cmd_ready[3]),
+    .ch3_cmd       (ch_cmd[3]),
+    .ch3_dat_valid (ch_dat_valid[3]),
+    .ch3_dat_ready (ch_dat_ready[3]),
+    .ch3_dat       (ch_dat[3]),
+    .ch3_dat_last  (ch_dat_last[3]),
+    .ch3_sts_valid (ch_sts_valid[3]),
+    .ch3_sts       (ch_sts[3]),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_data      (rel_data),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  // bench models
+  osp_ftl u_ftl (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data)
+  );
+
+  osp_bufmgr u_bufmgr (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .din_valid     (din_valid),
+    .din_ready     (din_ready),
+    .din_data      (din_data),
+    .din_chan      (din_chan),
+    .din_last      (din_last),
+    .din_req_valid (din_req_valid),
+    .din_req_ready (din_req_ready),
+    .din_req       (din_req),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_data      (rel_data)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : g_fic
+    osp_fic #(.CH(n)) u_fic (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .cmd_valid (ch_cmd_valid[n]),
+      .cmd_ready (ch_cmd_ready[n]),
+      .cmd       (ch_cmd[n]),
+      .dat_valid (ch_dat_valid[n]),
+      .dat_ready (ch_dat_ready[n]),
+      .dat       (ch_dat[n]),
+      .dat_last  (ch_dat_last[n]),
+      .sts_valid (ch_sts_valid[n]),
+      .sts       (ch_sts[n])
+    );
+  end
+
+  // clocks: pclk runs at 10 ns with an offset that never lines up with clk
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7183;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  // clk domain in reset: every ready and valid low
+  int rst_low = 0;
+  int rst_high = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rst_low++;
+      rst_high = 0;
+      if (rst_low == 1) ref_model.clear();
+    end else begin
+      rst_high++;
+      rst_low = 0;
+    end
+    if (rst_low >= 6 || (rst_n === 1'b1 && rst_high <= 2)) begin
+      if ({desc_ready, din_ready, din_req_valid, rel_valid, ch_cmd_valid, ch_dat_valid} !== '0)
+        fail($sformatf("clk domain in reset drives desc_ready %b din_ready %b din_req_valid %b rel_valid %b cmd_valid %b dat_valid %b",
+                       desc_ready, din_ready, din_req_valid, rel_valid, ch_cmd_valid, ch_dat_valid));
+    end
+    if (rst_n === 1'b1 && rst_high > 8) begin
+      if ($isunknown({desc_ready, din_req_valid, rel_valid, ch_cmd_valid, ch_dat_valid}))
+        fail("unknown ready or valid out of reset");
+      if (din_ready !== 1'b1) fail($sformatf("din_ready is %b out of reset", din_ready));
+    end
+  end
+
+  // pclk domain in reset: apb_pready low, and high otherwise
+  int prst_low = 0;
+  int prst_high = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      prst_low++;
+      prst_high = 0;
+    end else begin
+      prst_high++;
+      prst_low = 0;
+    end
+    if ((prst_low >= 6 || (presetn === 1'b1 && prst_high <= 2)) && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b while presetn is in reset", apb_pready));
+    if (presetn === 1'b1 && prst_high > 8 && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready is %b out of reset", apb_pready));
+  end
+
+  // watchdog
+  string  test = "workload";
+  longint max_cycles = 1000000;
+
+  function automatic void report();
+    $display("bench: test %s, %0d cycles, %0d descriptors taken, %0d release words, %0d resets after power-on, %0d breaks of the FTL bound",
+             test, cyc, ref_model.accepted, ref_model.releases, reset_from.size(), ref_model.bound_breaks);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+  endfunction
+
+  always @(posedge clk) begin
+    bit stop;
+    stop = 0;
+    if (cyc > max_cycles) begin
+      fail($sformatf("run passed its limit of %0d cycles", max_cycles));
+      stop = 1;
+    end
+    if (rst_n === 1'b1 && (ref_model.outstanding > 0 || ftl_busy) && cyc - last_progress > STUCK_CYCLES) begin
+      fail($sformatf("block stuck: no transfer on any port for %0d cycles with work outstanding", STUCK_CYCLES));
+      stop = 1;
+    end
+    if (errors > 30) stop = 1;
+    if (stop) begin
+      $display("  ports: desc_valid %b desc_ready %b din_req_valid %b rel_valid %b rel_ready %b cmd_valid %b dat_valid %b",
+               desc_valid, desc_ready, din_req_valid, rel_valid, rel_ready, ch_cmd_valid, ch_dat_valid);
+      ref_model.dump();
+      report();
+      $finish;
+    end
+  end
+
+  // APB master
+  task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic err);
+    int waited = 0;
+    while (presetn !== 1'b1) @(posedge pclk);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 1000);
+    if (waited >= 1000) fail($sformatf("APB access to %h never completed", addr));
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic err;
+    apb(0, addr, 0, data, err);
+    if (err !== 1'b0) fail($sformatf("pslverr %b on a read of %h", err, addr));
+    if ($isunknown(data)) fail($sformatf("read of %h returned %h", addr, data));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        err;
+    apb(1, addr, data, unused, err);
+    if (err !== 1'b0) fail($sformatf("pslverr %b on a write of %h", err, addr));
+  endtask
+
+  task automatic reg_unmapped(input logic [11:0] addr, input bit write);
+    logic [31:0] data;
+    logic        err;
+    apb(write, addr, 32'hffff_ffff, data, err);
+    if (err !== 1'b1) fail($sformatf("no pslverr on %s of unmapped %h", write ? "a write" : "a read", addr));
+    if (!write && data !== 0) fail($sformatf("unmapped %h reads %h", addr, data));
+  endtask
+
+  function automatic logic [11:0] reg_addr(logic [11:0] base, int ch);
+    return base + 12'(4 * ch);
+  endfunction
+
+  // resets in mid-run
+  int rst_pulses = 0;
+
+  task automatic rst_assert();
+    rst_pulses++;
+    @(posedge clk);
+    #0.29;
+    rst_n = 0;
+    reset_from.push_back(cyc);
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic rst_release();
+    @(posedge clk);
+    #0.29;
+    rst_n = 1;
+    reset_to.push_back(cyc);
+  endtask
+
+  task automatic preset_pulse(int n);
+    #2.917;
+    presetn = 0;
+    reset_from.push_back(cyc);
+    repeat (n) @(posedge pclk);
+    #4.41;
+    presetn = 1;
+    reset_to.push_back(cyc);
+  endtask
+
+  task automatic power_on();
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #0.31;
+        rst_n = 1;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #1.13;
+        presetn = 1;
+      end
+    join
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // traffic
+  int next_block = 1000;
+  int lanes_running = 0;
+  bit stop_feed = 0;
+
+  function automatic desc_t make_desc(int ch, int dp, int block, int wl, int bp, bit qlc, bit last);
+    desc_t d = '0;
+    d.handle = 16'(ref_model.new_handle());
+    d.bitpage = 2'(bp);
+    d.wordline = 8'(wl);
+    d.block = 12'(block);
+    d.plane = dp[0];
+    d.die = 3'(dp >> 1);
+    d.channel = 2'(ch);
+    d.qlc = qlc;
+    d.last = last;
+    d.stream = 4'(rnd());
+    if (knob.garbage) d.reserved = 14'(rnd());
+    return d;
+  endfunction
+
+  function automatic void shuffle_descs(ref desc_t q [$]);
+    for (int i = q.size() - 1; i > 0; i--) begin
+      int    j = range(0, i);
+      desc_t t = q[i];
+      q[i] = q[j];
+      q[j] = t;
+    end
+  endfunction
+
+  // one wordline; the last flag on a random non-empty subset of its descriptors,
+  // and maybe one descriptor to be rejected, which returns its position
+  function automatic int build_wl(ref desc_t q [$], input int ch, input int dp, input int block, input int wl,
+                                  input bit qlc, input bit last, input bit shuffle, input int reject_pct);
+    desc_t page [$];
+    int    n = qlc ? 4 : 3;
+    int    marked = range(0, n - 1);
+    int    at = -1;
+    for (int bp = 0; bp < n; bp++) page.push_back(make_desc(ch, dp, block, wl, bp, qlc, last && (bp == marked || chance(50))));
+    if (shuffle) shuffle_descs(page);
+    if (chance(reject_pct)) begin
+      desc_t bad;
+      at = range(1, n - 1);
+      bad = page[range(0, at - 1)];
+      bad.handle = 16'(ref_model.new_handle());
+      bad.last = chance(50);
+      case (range(0, qlc ? 1 : 2))
+        0: ;
+        1: begin
+          bad.qlc = !qlc;
+          bad.bitpage = 2'(range(0, 3));
+        end
+        default: bad.bitpage = 3;
+      endcase
+      page.insert(at, bad);
+    end
+    foreach (page[i]) q.push_back(page[i]);
+    return at;
+  endfunction
+
+  function automatic void push_wl(int ch, int dp, int block, int wl, bit qlc, bit last, bit shuffle = 0);
+    desc_t q [$];
+    void'(build_wl(q, ch, dp, block, wl, qlc, last, shuffle, 0));
+    foreach (q[i]) ftl_q.push_back(q[i]);
+  endfunction
+
+  // random blocks of one to max_wls wordlines, fed while the channel has few live wordlines
+  task automatic lane(int ch, int blocks, int max_wls, int dp_lo, int dp_hi, int max_live, int reject_pct);
+    lanes_running++;
+    for (int b = 0; b < blocks && !stop_feed; b++) begin
+      int block = next_block++;
+      int dp = range(dp_lo, dp_hi);
+      bit qlc = chance(50);
+      int wls = range(1, max_wls);
+      for (int w = 0; w < wls && !stop_feed; w++) begin
+        desc_t q [$];
+        int    bad;
+        while (ref_model.live[ch] >= max_live && !stop_feed) @(posedge clk);
+        bad = build_wl(q, ch, dp, block, w, qlc, w == wls - 1, 1, w == 0 ? reject_pct : 0);
+        foreach (q[i]) begin
+          if (stop_feed) break;
+          // the wordline stays open until its reject is back, so the reject cannot turn into a miss
+          if (bad >= 0 && i == q.size() - 1) wait_rejects(ch, q[bad].handle);
+          ftl_q.push_back(q[i]);
+          cycles(range(0, 8));
+        end
+      end
+    end
+    lanes_running--;
+  endtask
+
+  task automatic wait_rejects(int ch, int handle);
+    while (!ref_model.held.exists(handle) && !stop_feed) @(posedge clk);
+    while (ref_model.reject_q[ch].size() > 0 && !stop_feed) @(posedge clk);
+  endtask
+
+  task automatic stop_lanes();
+    stop_feed = 1;
+    while (lanes_running > 0) @(posedge clk);
+    stop_feed = 0;
+  endtask
+
+  task automatic wait_until_quiet();
+    bit quiet = 0;
+    while (!quiet) begin
+      @(posedge clk);
+      quiet = ref_model.outstanding == 0 && ftl_q.size() == 0 && !ftl_busy && bm_idle && lanes_running == 0;
+      for (int c = 0; c < 4; c++) if (!fic_idle[c]) quiet = 0;
+    end
+  endtask
+
+  task automatic wait_channel_quiet(int ch);
+    while (ref_model.live[ch] > 0 || !fic_idle[ch]) @(posedge clk);
+  endtask
+
+  // knobs
+  function automatic void channel_knobs(int ch, int cmd_ready, int dat_ready, int fails, bit spurious);
+    knob.cmd_ready_pct[ch] = cmd_ready;
+    knob.dat_ready_pct[ch] = dat_ready;
+    knob.prog_fail_pct[ch] = fails;
+    knob.verify_fail_pct[ch] = fails;
+    knob.spurious[ch] = spurious;
+  endfunction
+
+  function automatic void default_knobs();
+    for (int c = 0; c < 4; c++) channel_knobs(c, 100, 100, 0, 0);
+    knob.rel_ready_pct = 100;
+    knob.req_ready_pct = 100;
+    knob.din_gap_pct = 0;
+    knob.bm_interleave = 0;
+    knob.bm_latency_min = 2;
+    knob.bm_latency_max = 6;
+    knob.desc_gap_max = 0;
+    knob.prog_min = 500;
+    knob.prog_max = 1000;
+    knob.verify_min = 100;
+    knob.verify_max = 300;
+    knob.garbage = 0;
+    knob.spaced_status = 0;
+    knob.bound_kept = 1;
+  endfunction
+
+  function automatic void random_knobs();
+    for (int c = 0; c < 4; c++) channel_knobs(c, range(50, 100), range(85, 100), 4, 1);
+    knob.rel_ready_pct = range(30, 100);
+    knob.req_ready_pct = range(50, 100);
+    knob.din_gap_pct = range(0, 15);
+    knob.bm_interleave = 1;
+    knob.bm_latency_min = 1;
+    knob.bm_latency_max = range(2, 60);
+    knob.desc_gap_max = range(0, 10);
+    knob.prog_min = range(50, 500);
+    knob.prog_max = range(600, 3000);
+    knob.verify_min = range(20, 200);
+    knob.verify_max = range(300, 900);
+    knob.garbage = 1;
+    $display("bench: knobs cmd_ready %0d%% dat_ready %0d%% on channel 0, rel_ready %0d%% req_ready %0d%% din gaps %0d%% latency up to %0d program %0d-%0d verify %0d-%0d",
+             knob.cmd_ready_pct[0], knob.dat_ready_pct[0], knob.rel_ready_pct, knob.req_ready_pct, knob.din_gap_pct,
+             knob.bm_latency_max, knob.prog_min, knob.prog_max, knob.verify_min, knob.verify_max);
+  endfunction
+
+  // end-of-run checks
+  function automatic bit counter_ok(logic [31:0] value, longint events [$]);
+    if (value == events.size()) return 1;
+    foreach (reset_from[i]) begin
+      int newest = count_after(events, reset_to[i] + 100);
+      int oldest = count_after(events, reset_from[i] - 100);
+      if (value >= newest && value <= oldest) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      reg_read(reg_addr(REG_CH_REJECTS, c), value);
+      if (!counter_ok(value, ref_model.reject_events[c]))
+        fail($sformatf("CH%0d_REJECTS reads %0d, expected %0d", c, value, ref_model.reject_events[c].size()));
+      reg_read(reg_addr(REG_CH_FAILS, c), value);
+      if (!counter_ok(value, ref_model.fail_events[c]))
+        fail($sformatf("CH%0d_FAILS reads %0d, expected %0d", c, value, ref_model.fail_events[c].size()));
+      reg_read(reg_addr(REG_CH_PROGRAMS, c), value);
+      if (!counter_ok(value, ref_model.program_events[c]))
+        fail($sformatf("CH%0d_PROGRAMS reads %0d, expected %0d", c, value, ref_model.program_events[c].size()));
+      $display("bench: channel %0d: %0d rejects, %0d wordlines failed, %0d programs", c,
+               ref_model.reject_events[c].size(), ref_model.fail_events[c].size(), ref_model.program_events[c].size());
+    end
+  endtask
+
+  task automatic workload_figure();
+    int worst = 0;
+    for (int c = 0; c < 4; c++) begin
+      int     n = page_first[c].size();
+      int     m = 0;
+      int     first_key;
+      longint window;
+      int     per_page;
+      if (n == 0 || n != page_last[c].size() || n > page_handle[c].size()) begin
+        fail($sformatf("workload: channel %0d streamed %0d pages", c, n));
+        continue;
+      end
+      first_key = ref_model.held[page_handle[c][0]].key;
+      while (m < n && ref_model.held[page_handle[c][m]].key == first_key) m++;
+      if (n - m < 8) begin
+        fail($sformatf("workload: channel %0d has only %0d pages after warm-up", c, n - m));
+        continue;
+      end
+      window = page_last[c][n - 1] - page_first[c][m] + 1;
+      per_page = int'((window + n - m - 1) / (n - m));
+      $display("workload: channel %0d measured %0d pages after a warm-up wordline of %0d pages: %0d cycles from first to last word, %0d a page",
+               c, n - m, m, window, per_page);
+      if (window != longint'(n - m) * PAGE_WORDS)
+        fail($sformatf("workload: channel %0d left ch_dat idle for %0d cycles between its measured pages", c, window - longint'(n - m) * PAGE_WORDS));
+      if (per_page > worst) worst = per_page;
+    end
+    $display("FIGURE page_cycles %0d", worst);
+    if (worst > PAGE_WORDS) fail($sformatf("page_cycles %0d is above the limit of %0d", worst, PAGE_WORDS));
+  endtask
+
+  task automatic latency_figure();
+    $display("retention: %0d releases measured without contention", ref_model.latency_count);
+    $display("FIGURE release_latency_cycles %0d", ref_model.latency_max);
+    if (ref_model.latency_count < 4) fail($sformatf("only %0d uncontended releases measured", ref_model.latency_count));
+    if (ref_model.latency_max > 6) fail($sformatf("release latency %0d is above the limit of 6", ref_model.latency_max));
+  endtask
+
+  task automatic finish_run();
+    wait_until_quiet();
+    cycles(2000);
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(reg_addr(REG_CH_STATUS, c), 0, $sformatf("CH%0d_STATUS when idle", c));
+      if (fic_pages[c] != fic_setups[c]) fail($sformatf("ch%0d streamed %0d pages for %0d program-setups", c, fic_pages[c], fic_setups[c]));
+    end
+    check_counters();
+    if (knob.bound_kept) begin
+      foreach (ref_model.blocks[k])
+        if (ref_model.blocks[k].open) fail($sformatf("bench left the block of %s open", key_name(k << 8)));
+    end
+    if (first_offers < rst_pulses)
+      fail($sformatf("only %0d of %0d resets were followed by a descriptor in their first cycle", first_offers, rst_pulses));
+    if (test == "workload") workload_figure();
+    if (test == "retention") latency_figure();
+    report();
+    $finish;
+  endtask
+
+  // sustained four-channel streaming; consecutive wordlines of a channel
+  // alternate between two die-planes, and each die-plane holds two blocks
+  task automatic test_workload();
+    max_cycles = 120000;
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        int dp_a = 4 * c;
+        int dp_b = 4 * c + 3;
+        case (round)
+          0: push_wl(c, dp_a, 100 + c, 0, 0, 0);
+          1: push_wl(c, dp_b, 200 + c, 0, 1, 1);
+          2: push_wl(c, dp_a, 100 + c, 1, 0, 1);
+          default: push_wl(c, dp_b, 300 + c, 0, 0, 1);
+        endcase
+      end
+    end
+  endtask
+
+  // release latency, failed programs and verifies, verify disabled
+  task automatic test_retention();
+    max_cycles = 120000;
+    knob.spaced_status = 1;
+    knob.prog_min = 300;
+    knob.prog_max = 600;
+    inject_prog_fail[wl_key(0, 0, 0, 10, 0)] = 1;
+    inject_verify_fail[wl_key(0, 0, 0, 10, 1)] = 1;
+    inject_verify_fail[wl_key(3, 5, 0, 40, 0)] = 1;
+    inject_prog_fail[wl_key(3, 5, 0, 41, 0)] = 1;
+    inject_verify_fail[wl_key(3, 5, 0, 41, 0)] = 1;
+    push_wl(0, 0, 10, 0, 0, 0);
+    push_wl(0, 0, 10, 1, 0, 1);
+    push_wl(1, 5, 20, 0, 1, 1);
+    push_wl(3, 10, 40, 0, 0, 1);
+    push_wl(3, 10, 41, 0, 0, 1);
+    reg_write(reg_addr(REG_CH_CFG, 2), 32'h1);
+    cycles(1000);
+    ref_model.verify_en[2] = 0;
+    push_wl(2, 9, 30, 0, 0, 0);
+    push_wl(2, 9, 30, 1, 0, 1);
+  endtask
+
+  // presetn alone: pready low, the first access after it, CFG back to its
+  // reset value while the channel keeps the configuration it loaded
+  task automatic preset_check(int ch);
+    preset_pulse(range(3, 9));
+    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after presetn");
+    reg_expect(reg_addr(REG_CH_CFG, ch), 32'h3, "CHn_CFG after presetn");
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] value;
+      reg_read(reg_addr(REG_CH_STATUS, c), value);
+      if (value[31:27] != 0) fail($sformatf("CH%0d_STATUS %h has reserved bits set", c, value));
+    end
+  endtask
+
+  // DR-1: 32 new blocks on channel 0, two on every die-plane; 31 chains wait
+  // for a successor and the last block must wait too. DR-2 and DR-3 on
+  // channel 1, random traffic with stalls on channels 2 and 3, presetn
+  // alone in mid-traffic, and rst_n alone at the end.
+  task automatic test_bounds();
+    int          started;
+    int          programmed;
+    int          held_back;
+    int          first_started;
+    int          last_fourth;
+    int          last_duplicate;
+    logic [31:0] value;
+    max_cycles = 600000;
+    knob.bound_kept = 0;
+    knob.bm_interleave = 1;
+    knob.bm_latency_max = 30;
+    knob.rel_ready_pct = 70;
+    knob.prog_min = 300;
+    knob.prog_max = 900;
+    channel_knobs(2, 70, 85, 4, 1);
+    channel_knobs(3, 85, 90, 4, 1);
+
+    // channel 0 first, so that its first descriptor meets the end of reset
+    for (int i = 0; i < 32; i++) push_wl(0, i % 16, 500 + i, 0, 0, 0);
+
+    // channel 3 releases without verify until rst_n
+    reg_write(reg_addr(REG_CH_CFG, 3), 32'h1);
+    cycles(1000);
+    ref_model.verify_en[3] = 0;
+    fork
+      lane(2, 40, 3, 0, 5, 4, 25);
+      lane(2, 40, 3, 6, 15, 4, 25);
+      lane(3, 40, 3, 0, 15, 4, 25);
+    join_none
+
+    // DR-2 and DR-3 on channel 1: 31 QLC wordlines one page short and one
+    // complete wordline behind a busy die-plane fill the 32 slots and 128
+    // records; 64 descriptors of one more wordline then fill the queue, all
+    // deferred, and desc_ is held for every channel
+    push_wl(1, 15, 600, 0, 1, 1);
+    push_wl(1, 15, 601, 0, 1, 1);
+    for (int j = 0; j < 31; j++)
+      for (int bp = 0; bp < 4; bp++)
+        if (bp != j % 4) ftl_q.push_back(make_desc(1, j % 15, 610 + j, 0, bp, 1, 1));
+    for (int bp = 0; bp < 3; bp++) ftl_q.push_back(make_desc(1, 12, 650, 0, bp, 1, 1));
+    for (int k = 0; k < 61; k++) ftl_q.push_back(make_desc(1, 12, 650, 0, k % 3, 1, k % 2));
+    last_duplicate = ftl_q[$].handle;
+    for (int j = 0; j < 31; j++) ftl_q.push_back(make_desc(1, j % 15, 610 + j, 0, j % 4, 1, 0));
+    last_fourth = ftl_q[$].handle;
+
+    value = 0;
+    for (int poll = 0; poll < 60 && !value[14]; poll++) begin
+      cycles(300);
+      reg_read(reg_addr(REG_CH_STATUS, 1), value);
+    end
+    $display("bounds: cycle %0d CH1_STATUS %h during the stall", cyc, value);
+    if (!value[14] || value[6:0] != 64 || value[13:7] != 64 || value[20:15] != 32)
+      fail($sformatf("CH1_STATUS %h: expected the stall bit, 64 queued, 64 deferred and 32 open slots", value));
+
+    // once a slot frees the queue drains, every fourth page finds its record,
+    // and the duplicates come back as rejects while their wordline stays open
+    wait_rejects(1, last_duplicate);
+    while (!ref_model.held.exists(last_fourth)) @(posedge clk);
+    cycles(1500);
+    reg_read(reg_addr(REG_CH_STATUS, 1), value);
+    $display("bounds: cycle %0d CH1_STATUS %h after the fourth pages", cyc, value);
+    if (value[6:0] != 0 || value[13:7] != 0 || value[14]) fail($sformatf("CH1_STATUS %h: descriptors still queued", value));
+    ftl_q.push_back(make_desc(1, 12, 650, 0, 3, 1, 1));
+
+    // DR-5 in mid-traffic; channel 3 keeps verify disabled
+    cycles(20000);
+    preset_check(3);
+
+    // DR-1: 31 chains wait for a successor and the 32nd block is held back
+    do begin
+      cycles(200);
+      started = 0;
+      programmed = 0;
+      held_back = -1;
+      first_started = -1;
+      for (int i = 0; i < 32; i++) begin
+        int    k = wl_key(0, (i % 16) >> 1, i % 2, 500 + i, 0);
+        wl_rec w;
+        if (!ref_model.wls.exists(k)) continue;
+        w = ref_model.wls[k];
+        if (w.state == WL_COMPLETE) held_back = i;
+        else begin
+          started++;
+          if (first_started < 0) first_started = i;
+        end
+        if (w.prog_done) programmed++;
+      end
+    end while (programmed < 31);
+    $display("bounds: cycle %0d channel 0 has %0d chains, block %0d held back", cyc, ref_model.chains(0), 500 + held_back);
+    if (started != 31 || held_back < 0) fail($sformatf("channel 0 started %0d of 32 new blocks", started));
+    cycles(2000);
+    reg_read(reg_addr(REG_CH_STATUS, 0), value);
+    $display("bounds: cycle %0d CH0_STATUS %h with 31 chains", cyc, value);
+    if (value[26:21] != 31 || value[20:15] != 1) fail($sformatf("CH0_STATUS %h: expected 31 entries in use and one open slot", value));
+
+    // close one chain; the held-back block then starts
+    push_wl(0, first_started % 16, 500 + first_started, 1, 0, 1);
+    if (held_back >= 0) begin
+      wl_rec w = ref_model.wls[wl_key(0, (held_back % 16) >> 1, held_back % 2, 500 + held_back, 0)];
+      while (w.state == WL_COMPLETE) @(posedge clk);
+    end
+    cycles(2000);
+
+    // DR-11: rst_n alone in mid-traffic; new traffic is offered in its first cycle
+    $display("bounds: cycle %0d rst_n alone", cyc);
+    stop_lanes();
+    rst_assert();
+    cycles(20);
+    push_wl(0, 2, 700, 0, 0, 1);
+    push_wl(1, 3, 701, 0, 0, 1);
+    push_wl(2, 4, 702, 0, 0, 1);
+    push_wl(3, 5, 703, 0, 0, 1);
+    rst_release();
+    reg_expect(reg_addr(REG_CH_CFG, 3), 32'h3, "CH3_CFG after rst_n alone");
+  endtask
+
+  // DR-6 rejects, DR-4 out-of-order bit-pages, the register map and the enable
+  task automatic test_rejects();
+    desc_t       q [$];
+    logic [31:0] value;
+    max_cycles = 150000;
+    knob.bound_kept = 0;
+
+    // register map, from the first cycle after presetn
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    reg_unmapped(12'h004, 0);
+    reg_unmapped(12'h00c, 0);
+    reg_unmapped(12'h060, 0);
+    reg_unmapped(12'h100, 0);
+    reg_unmapped(12'hffc, 0);
+    reg_unmapped(12'h008, 1);
+    reg_unmapped(12'h7f0, 1);
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(reg_addr(REG_CH_CFG, c), 32'h3, "CHn_CFG reset value");
+      reg_expect(reg_addr(REG_CH_STATUS, c), 0, "CHn_STATUS reset value");
+      reg_expect(reg_addr(REG_CH_REJECTS, c), 0, "CHn_REJECTS reset value");
+      reg_expect(reg_addr(REG_CH_FAILS, c), 0, "CHn_FAILS reset value");
+      reg_expect(reg_addr(REG_CH_PROGRAMS, c), 0, "CHn_PROGRAMS reset value");
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_write(reg_addr(REG_CH_CFG, c), 32'h0);
+      reg_expect(reg_addr(REG_CH_CFG, c), 32'h0, "CHn_CFG written 0");
+      reg_write(reg_addr(REG_CH_CFG, c), 32'hffff_ffff);
+      reg_expect(reg_addr(REG_CH_CFG, c), 32'h3, "CHn_CFG reserved bits");
+    end
+    reg_write(reg_addr(REG_CH_CFG, 1) + 12'h2, 32'h1);
+    reg_expect(reg_addr(REG_CH_CFG, 1), 32'h1, "CH1_CFG written with paddr[1:0] set");
+    reg_write(reg_addr(REG_CH_CFG, 1), 32'h3);
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    for (int c = 0; c < 4; c++) begin
+      reg_write(reg_addr(REG_CH_STATUS, c), 32'hffff_ffff);
+      reg_write(reg_addr(REG_CH_REJECTS, c), 32'hffff_ffff);
+      reg_write(reg_addr(REG_CH_FAILS, c), 32'hffff_ffff);
+      reg_write(reg_addr(REG_CH_PROGRAMS, c), 32'hffff_ffff);
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(reg_addr(REG_CH_STATUS, c), 0, "CHn_STATUS after a write");
+      reg_expect(reg_addr(REG_CH_REJECTS, c), 0, "CHn_REJECTS after a write");
+      reg_expect(reg_addr(REG_CH_FAILS, c), 0, "CHn_FAILS after a write");
+      reg_expect(reg_addr(REG_CH_PROGRAMS, c), 0, "CHn_PROGRAMS after a write");
+      reg_expect(reg_addr(REG_CH_CFG, c), 32'h3, "CHn_CFG after other writes");
+    end
+
+    // channel 2 disabled
+    reg_write(reg_addr(REG_CH_CFG, 2), 32'h2);
+    reg_expect(reg_addr(REG_CH_CFG, 2), 32'h2, "CH2_CFG");
+    cycles(1000);
+    ref_model.enable[2] = 0;
+
+    // channel 2: deferred while disabled, a duplicate among them
+    ftl_q.push_back(make_desc(2, 8, 30, 0, 0, 0, 1));
+    ftl_q.push_back(make_desc(2, 8, 30, 0, 0, 0, 1));
+    ftl_q.push_back(make_desc(2, 8, 30, 0, 1, 0, 1));
+    ftl_q.push_back(make_desc(2, 8, 30, 0, 2, 0, 1));
+
+    // channel 3: the bit-pages of three consecutive wordlines in random order
+    inject_verify_fail[wl_key(3, 4, 1, 40, 1)] = 1;
+    for (int w = 0; w < 3; w++) void'(build_wl(q, 3, 9, 40, w, 0, w == 2, 0, 0));
+    shuffle_descs(q);
+    foreach (q[i]) ftl_q.push_back(q[i]);
+
+    // channel 1: six duplicates, more than the two rejects a partition keeps in flight
+    ftl_q.push_back(make_desc(1, 7, 20, 0, 1, 0, 1));
+    ftl_q.push_back(make_desc(1, 7, 20, 0, 0, 0, 1));
+    for (int k = 0; k < 6; k++) ftl_q.push_back(make_desc(1, 7, 20, 0, 1, 0, k % 2));
+    wait_rejects(1, ftl_q[$].handle);
+    ftl_q.push_back(make_desc(1, 7, 20, 0, 2, 0, 1));
+
+    // channel 0: a duplicate carrying the last flag, so wordline 0 must wait
+    // for wordline 1 before its verify; each wordline is completed once its
+    // rejects are back
+    ftl_q.push_back(make_desc(0, 0, 10, 0, 0, 0, 0));
+    ftl_q.push_back(make_desc(0, 0, 10, 0, 1, 0, 0));
+    ftl_q.push_back(make_desc(0, 0, 10, 0, 0, 0, 1));
+    wait_rejects(0, ftl_q[$].handle);
+    ftl_q.push_back(make_desc(0, 0, 10, 0, 2, 0, 0));
+    push_wl(0, 0, 10, 1, 0, 1);
+
+    // channel 1: QLC slot with a TLC page and a duplicate bit-page 3
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 0, 1, 1));
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 1, 0, 1));
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 3, 1, 1));
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 3, 1, 1));
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 1, 1, 1));
+    wait_rejects(1, ftl_q[$].handle);
+    ftl_q.push_back(make_desc(1, 3, 11, 0, 2, 1, 1));
+
+    // channel 0: TLC slot with bit-page 3 and a QLC page
+    ftl_q.push_back(make_desc(0, 4, 12, 0, 0, 0, 1));
+    ftl_q.push_back(make_desc(0, 4, 12, 0, 3, 0, 1));
+    ftl_q.push_back(make_desc(0, 4, 12, 0, 2, 1, 1));
+    ftl_q.push_back(make_desc(0, 4, 12, 0, 1, 0, 1));
+    wait_rejects(0, ftl_q[$].handle);
+    ftl_q.push_back(make_desc(0, 4, 12, 0, 2, 0, 1));
+
+    // channel 2 stays idle until enabled
+    while (cyc < 12000) @(posedge clk);
+    reg_read(reg_addr(REG_CH_STATUS, 2), value);
+    $display("rejects: CH2_STATUS %h while disabled", value);
+    if (value[6:0] != 4 || value[13:7] != 4 || value[20:15] != 0) fail($sformatf("CH2_STATUS %h: expected 4 queued and deferred", value));
+    ref_model.enable[2] = 1;
+    reg_write(reg_addr(REG_CH_CFG, 2), 32'h3);
+  endtask
+
+  // DR-5: presetn alone in mid-traffic; channel 1 keeps verify disabled
+  task automatic test_preset();
+    max_cycles = 120000;
+    for (int c = 0; c < 4; c++) channel_knobs(c, 90, 95, 0, 0);
+    knob.rel_ready_pct = 80;
+    knob.req_ready_pct = 90;
+    knob.din_gap_pct = 5;
+    knob.bm_interleave = 1;
+    push_wl(0, 1, 60, 0, 0, 0);
+    push_wl(2, 2, 62, 0, 0, 1);
+    push_wl(3, 3, 63, 0, 1, 1);
+    reg_write(reg_addr(REG_CH_CFG, 1), 32'h1);
+    cycles(1000);
+    ref_model.verify_en[1] = 0;
+    push_wl(1, 6, 61, 0, 0, 1);
+    push_wl(0, 1, 60, 1, 0, 1);
+    while (ref_model.program_events[1].size() < 1) @(posedge clk);
+    cycles(2000);
+    preset_check(1);
+    wait_channel_quiet(1);
+    reg_write(reg_addr(REG_CH_CFG, 1), 32'h3);
+    cycles(500);
+    ref_model.verify_en[1] = 1;
+    push_wl(1, 6, 64, 0, 0, 1);
+  endtask
+
+  // random traffic within the bound, random stalls and gaps; odd seeds
+  // add presetn and rst_n in mid-traffic
+  task automatic test_random(int seed);
+    max_cycles = 250000;
+    random_knobs();
+    if (seed % 2 == 0) begin
+      int c = range(0, 3);
+      reg_write(reg_addr(REG_CH_CFG, c), 32'h1);
+      cycles(1000);
+      ref_model.verify_en[c] = 0;
+      $display("bench: channel %0d releases without verify", c);
+    end
+    for (int c = 0; c < 4; c++) begin
+      fork
+        automatic int ch = c;
+        lane(ch, 1, 2, 0, 3, range(2, 6), 30);
+        lane(ch, 1, 1, 2, 15, range(2, 6), 30);
+      join_none
+    end
+    if (seed % 2 == 1) begin
+      cycles(range(8000, 16000));
+      preset_check(0);
+      cycles(range(4000, 12000));
+      stop_lanes();
+      rst_assert();
+      cycles(range(1, 30));
+      for (int c = 0; c < 4; c++) push_wl(c, range(0, 15), 900 + c, 0, chance(50), 1, 1);
+      rst_release();
+      for (int c = 0; c < 4; c++) begin
+        fork
+          automatic int ch = c;
+          lane(ch, 1, 1, 0, 15, 3, 30);
+        join_none
+      end
+    end
+  endtask
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    seed_rng(seed);
+    default_knobs();
+    ref_model = new();
+    fork
+      power_on();
+    join_none
+    $display("bench: test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload": test_workload();
+      "retention": test_retention();
+      "bounds": test_bounds();
+      "rejects": test_rejects();
+      "preset": test_preset();
+      "random": test_random(seed);
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        report();
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
