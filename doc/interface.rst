@@ -324,7 +324,9 @@ set in the slot, when its cell mode differs from the slot's, or when it names
 bit-page 3 of a TLC wordline. A rejected descriptor changes no slot. Its
 handle is released once, with the reject code, and ``CHn_REJECTS`` counts
 it. Rejects of one channel are released in arrival order; their order
-against other releases is free.
+against other releases is free. A partition keeps at most two rejects in
+flight, so a descriptor that would be rejected while two are unreleased is
+deferred and offered again later.
 
 Data requests and beats
 -----------------------
@@ -359,11 +361,14 @@ Descriptor gather
 
 The gather takes at most one descriptor every two cycles, and keeps up to 64
 descriptors per channel. A descriptor for a channel whose queue is full
-waits at ``desc_`` and holds ``desc_ready`` low for every channel. Queued
+waits at ``desc_`` and holds ``desc_ready`` low for every channel. Because
+``desc_ready`` comes from a flop, up to two more descriptors can be taken
+after a queue fills; they wait inside the gather, and none is lost. Queued
 descriptors of a channel are offered to its partition oldest first. A
 deferred descriptor stays queued, marked, and is not offered again until the
 partition reports a change that may let it in (a slot or records freed, a
-retention entry freed, a wordline programmed). Descriptors of one channel are
+retention entry freed, a program status received, a reject credit returned,
+a configuration loaded). Descriptors of one channel are
 accepted in queue order except that deferred ones may be overtaken. The
 order between channels is free.
 
@@ -446,7 +451,8 @@ request and acknowledge, and is loaded into the channel's own ``clk``
 registers only while the channel is between wordlines (no program-setup or
 confirm pending). A later write before the load takes over. The status
 registers are snapshots taken in the ``clk`` domain by the same kind of
-handshake and are at most about 1 us old when read.
+handshake and are at most about 1 us old when read. After ``presetn`` they
+read 0 until the first snapshot, about 100 ns later.
 
 Resets
 ------

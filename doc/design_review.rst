@@ -1,0 +1,243 @@
+Moshi-OSP design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They tried to break it by working concrete cases
+through it step by step and by recomputing its budgets, and they reported
+only faults that they could show with a failing case. Rows DR-1 to DR-11 come
+from the first plan and rows DR-12 to DR-16 from the review of the corrected
+plan. Each fix is part of the Moshi-OSP plan and, where it can be seen at the
+ports, of the Moshi-OSP interface. A row is closed only when the test or run
+that covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 10 6
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - With the scoreboard direct-mapped at two entries per die-plane,
+       wordline 5 of block X and wordline 9 of block Y program on one
+       die-plane and fill both entries. Their successors cannot program, and
+       neither entry is released until they do, so the die-plane hangs.
+     - high
+     - The 32 entries of a channel form a pool that its partition
+       allocates. A first wordline of a block programs only while fewer than
+       31 entries wait for a successor.
+     - bounds
+     - open
+   * - DR-2
+     - With ``SLOTS`` = 48 and QLC traffic, 42 slots holding three bit-pages
+       and two holding one use all 128 records. No fourth bit-page can then
+       be stored, so no slot ever completes.
+     - high
+     - A slot reserves the records of its whole wordline when it opens, and
+       a miss that the free records cannot cover is deferred.
+     - bounds
+     - open
+   * - DR-3
+     - With the slots of channel 0 full of incomplete wordlines, its gather
+       queue fills with deferred descriptors that are offered round and
+       round. The bit-page that would complete a slot waits at ``desc_``,
+       whose low ready also stops channels 1 to 3.
+     - high
+     - A descriptor stays in the gather SRAM until it is accepted. A
+       deferred one is marked and offered again only after ``dsc_freed``.
+       The FTL keeps at most ``SLOTS`` wordlines partly sent per channel.
+     - bounds
+     - open
+   * - DR-4
+     - With the slots full, the bit-pages of wordline 4 are deferred, a slot
+       frees, and wordline 5 completes first. A scheduler that sees only
+       die-plane states would program 5 before 4, which NAND forbids.
+     - high
+     - A miss for wordline n > 0 opens a slot only when n-1 is in a slot or
+       held for retention. A complete wordline waits until n-1 is held.
+     - rejects
+     - open
+   * - DR-5
+     - A ``presetn`` alone in mid-page sends the reset value of the
+       configuration through per-bit synchronizers. A two-bit field can read
+       a value that was never written, and a cleared enable cuts a page
+       short.
+     - high
+     - The ``clk`` side of the configuration is held in ``clk`` registers
+       that only ``rst_n`` resets. They load through one synchronized
+       request and acknowledge while the channel is between wordlines.
+     - preset
+     - open
+   * - DR-6
+     - A second descriptor for a bit-page that is already set, a cell-mode
+       mismatch, or bit-page 3 on a TLC slot takes a record, and one of the
+       two handles is never released.
+     - high
+     - Such a hit writes no record. Its handle is released with the reject
+       code and counted in ``CHn_REJECTS``.
+     - rejects
+     - open
+   * - DR-7
+     - A chunk burst writes the bank pairs on alternate cycles, and an output
+       read on a fixed two-cycle beat can keep landing on the pair being
+       written. About 13 words a chunk are lost and a page takes about
+       4,300 cycles.
+     - high
+     - Bit 0 of the beat address picks the pair. A read-ahead buffer of at
+       least two words lets a read take any cycle in which its bank is free.
+     - workload
+     - open
+   * - DR-8
+     - Four 256x64 SRAMs stacked in one column are 168 um tall, more than
+       the 158 um partition of the first plan.
+     - high
+     - The staging banks stand in two columns of two, one along each side,
+       with their pins facing inward.
+     - partition placement, floorplan check
+     - open
+   * - DR-9
+     - A 2:1 outline with 158 um partitions left a 17 um north strip,
+       against a 256x64 SRAM of 16.72 um on its side and no room for the
+       hold buffers on its inputs.
+     - high
+     - The strip was widened, and after DR-16 it is about 46 um. The
+       partition is about 86 x 147 um and the top about 394 x 203 um.
+     - floorplan check
+     - open
+   * - DR-10
+     - In a 17 um strip, separate descriptor buses, a returned-descriptor
+       bus, the data-in broadcast and the request and retention groups need
+       about 560 east-west tracks, against about 620 on M4 and M6.
+     - medium
+     - The strip is wider, the four partitions share one descriptor bus
+       with a valid each, and descriptors are never returned because they
+       stay in the gather SRAM.
+     - floorplan check, top placement
+     - open
+   * - DR-11
+     - Returned beats carry only their channel, so after ``rst_n`` alone a
+       beat of a request issued before the reset would pass as data of a
+       new one.
+     - low
+     - The buffer manager is reset with ``rst_n``, and each ``clk`` ready
+       and valid is low during reset. Moshi-OSP interface, Resets, states
+       both.
+     - bounds, random
+     - open
+   * - DR-12
+     - Wordlines 0 of new blocks can fill every slot while 31 entries wait
+       for a successor. None of them may program and the continuations find
+       no slot, so the channel hangs although the FTL kept its first bound.
+     - high
+     - The FTL also keeps at most 31 blocks open per channel. A block counts
+       from its first descriptor until the release of its last wordline.
+       The bench traffic keeps this, and one run works at the limit.
+     - bounds
+     - open
+   * - DR-13
+     - A failed program status had no defined outcome. Taken as not
+       programmed, it leaves the rest of the block waiting forever.
+     - high
+     - A failed program counts as programmed for ordering. Its entry's
+       failed flag is set and its pages are released with the fail code
+       whatever the verify returns.
+     - retention
+     - open
+   * - DR-14
+     - One late bit-page can be locked out behind a gather queue full of
+       deferred descriptors, while the slots wait for it.
+     - high
+     - The FTL sends every bit-page of a wordline before any bit-page of the
+       next wordline of the same block. The bench traffic keeps this, and
+       the run that breaks the bound shows the stall.
+     - bounds
+     - open
+   * - DR-15
+     - After ``rst_n`` alone, a status from the flash for an earlier program
+       could complete a new one, and a partial page could shift the data of
+       the next page.
+     - high
+     - The FICs are reset with ``rst_n``. They drop partial pages and return
+       no status for earlier commands, as Moshi-OSP interface, Resets,
+       states.
+     - bounds, random
+     - open
+   * - DR-16
+     - The plan laid the top SRAMs on their side, but a FinFET kit allows no
+       90-degree macro rotation because fins and gates run one way.
+     - high
+     - SRAMs are placed only in R0, R180, MX or MY. The north strip is about
+       46 um tall to hold an upright 256x64 SRAM, the partition is about
+       86 x 147 um at the same area, and the top about 394 x 203 um.
+     - floorplan check
+     - open
+
+Recomputed in the first review and found sound: the top port budgets (532,
+587 and 772 ps), the retention path of five cycles with a worst stage of
+about 460 ps at the slow corner, the pairing loop at an estimated 0.7 ns,
+the 167 data-in nets in a 10 um channel, the pin count of the south edge,
+and the IR split of 1.0% and 2.0%.
+
+Tests and runs
+--------------
+
+The bench runs are selected with ``+test=NAME``. The names below are the
+only place where the rows above are tied to a test, so a renamed run is
+corrected here.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - name
+     - what it does
+     - rows
+   * - ``workload``
+     - Streams TLC and QLC wordlines on all four channels at once within
+       the FTL's bound, with the buffer manager always ready, and prints
+       ``FIGURE page_cycles``. The flash model fails the run on an idle
+       ``chN_dat`` cycle while data is staged.
+     - DR-7
+   * - ``retention``
+     - Uncontended verify statuses, printing
+       ``FIGURE release_latency_cycles``. Program fail, verify fail, both,
+       a later wordline after a failed program, and verify disabled.
+     - DR-13
+   * - ``bounds``
+     - Channel 0: 32 new blocks two to a die-plane, 31 chains waiting and
+       the 32nd held until a chain closes. Channel 1: all slots and records
+       taken by wordlines one page short, the gather queue full and
+       stalled as shown in ``CH1_STATUS``, then drained. ``presetn`` and
+       ``rst_n`` alone in mid-traffic, with a descriptor in the first
+       cycle after the reset.
+     - DR-1, DR-2, DR-3, DR-5, DR-11, DR-12, DR-14, DR-15
+   * - ``rejects``
+     - Duplicate bit-page, cell-mode mismatch and TLC bit-page 3, more
+       rejects than credits, the bit-pages of three consecutive wordlines
+       shuffled, the register map and channel enable.
+     - DR-4, DR-6
+   * - ``preset``
+     - ``presetn`` alone in mid-traffic, an APB access in the first cycle
+       after it, the configuration kept on the ``clk`` side and the next
+       write loaded.
+     - DR-5
+   * - ``random`` (seeds 1 and 2)
+     - Random traffic within the bound with random stalls on every ready
+       and gaps on ``din_``, both resets in mid-traffic (seed 1) and
+       verify disabled on one channel (seed 2), checked against the
+       reference model.
+     - DR-11
+   * - floorplan check
+     - The project's script on the placed design and the flow settings
+       (utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers).
+     - DR-8, DR-9, DR-10, DR-16
+   * - partition placement
+     - The partition taken through global placement in CI, which fails on
+       an illegal macro.
+     - DR-8
+   * - top placement
+     - The top's global route, whose congestion report covers the strip.
+     - DR-10

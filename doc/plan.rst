@@ -1,0 +1,747 @@
+Moshi-OSP plan
+==============
+
+Moshi-OSP is the one-shot program sequencer of a four-channel NVMe SSD
+controller. The FTL cores send it one descriptor for each bit-page that they
+want written. The block gathers the three bit-pages of a TLC wordline, or
+the four of a QLC wordline, fetches their data from the buffer manager, and
+programs the wordline on its NAND channel with one one-shot program. It then
+holds the buffers until the wordline is safe, which is when the next
+wordline of its block has programmed and a read-verify has passed, and only
+then releases them to the buffer manager. All four channels stream page data
+at the full NAND bus rate at the same time. The block is built on ASAP7 with
+RVT and LVT cells only and runs at 800 MHz at the slow corner (SS, 0.63 V,
+100 C).
+
+The ports, field layouts, registers and the rules that the FTL must keep
+are specified in Moshi-OSP interface. Figures marked as estimates below are
+planned and not yet measured.
+
+Design
+------
+
+A wordline on its way through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take QLC wordline 7 of block 300 on die 5, plane 0 of channel 2. The FTL
+sends four descriptors for it, one per bit-page, in any order and mixed with
+descriptors for other wordlines and channels.
+
+#. The gather unit at the top takes each descriptor from ``desc_`` and
+   queues it for channel 2.
+#. Partition 2 is offered the first of the four. No open slot has its tag,
+   so the partition opens a slot, reserves four records, and stores the
+   descriptor. The other three hit the slot and fill it.
+#. Once wordline 6 of block 300 is held for retention and die 5, plane 0 is
+   idle, the scheduler starts the program. It sends a program-setup for each
+   bit-page, each followed by the 4,096 data words of its page, and then a
+   program-confirm. The data was requested from the buffer manager in 1 KiB
+   chunks and staged in the partition.
+#. When the program status comes back, the wordline is held in the
+   retention scoreboard at the top. After wordline 8 has programmed, the
+   partition sends a read-verify for wordline 7, and when the verify passes
+   the top posts four release words on ``rel_``.
+
+Gather
+~~~~~~
+
+Descriptors enter at the south-west corner. The gather keeps four queues of
+64 descriptors, one per channel, in a 256x64 SRAM, and offers the oldest
+queued descriptor of each channel to its partition on a 64-bit bus shared by
+the four partitions, with a valid for each. The partition answers each offer
+with a one-cycle accept or defer. An accepted descriptor leaves the queue. A
+deferred one stays where it is, marked, and the gather offers the next
+unmarked one, so a table of full slots does not hold back the bit-pages that
+would complete an open wordline. The marks of a channel are cleared when its
+partition pulses ``dsc_freed``, which avoids offering the same deferred
+descriptors in a loop.
+
+Pairing
+~~~~~~~
+
+Each of the ``SLOTS`` open slots of a partition holds a wordline tag (die,
+plane, block, wordline), the cell mode, a bit-page mask, and pointers to the
+records of its bit-pages. An offered descriptor is compared with all tags in
+one cycle. On a hit its bit-page is set and the descriptor is written into a
+record. On a miss a priority encoder picks the lowest free slot. The match,
+the pick and the slot update form a single-cycle loop, so a descriptor in
+the next cycle sees the result of the one before it. Records live in a
+128x64 SRAM managed as a pool with a free list. A slot whose mask is full is
+complete.
+
+A miss opens a slot only when three conditions hold, and is deferred
+otherwise:
+
+- The free records cover the whole wordline (three for TLC, four for QLC).
+  They are reserved as the slot opens, so the pool cannot run dry with every
+  slot one bit-page short (DR-2). With ``SLOTS`` = 32 every slot can hold a
+  full QLC wordline (32 x 4 = 128 records), so this check only bites above
+  32 slots.
+- A wordline other than 0 finds wordline n-1 of its block in a slot or held
+  for retention, so slots do not fill with wordlines that cannot program
+  (DR-4).
+- A slot is free.
+
+Scheduling and commands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler keeps a state for each of the 16 die-planes (eight dies, two
+planes): idle, transferring, programming or verifying. It picks complete
+slots round-robin over the idle die-planes and programs the wordlines of a
+block in ascending order. A complete wordline n waits until wordline n-1 is
+held for retention, which happens when n-1 has programmed. Since n-1 stays
+held until n programs, this one check keeps the order. A wordline 0 also
+waits while 31 of the channel's 32 retention entries wait for a successor,
+so that a successor can always find an entry (DR-1).
+
+As the program-setups of a wordline are issued, its slot and records are
+freed and its handles are written to a retention entry. After wordline n+1
+has programmed, or straight after n programs if n is the last of its block,
+the scheduler sends a read-verify for n. The command, data and status
+formats are given in Moshi-OSP interface, Flash commands and data.
+
+Data path
+~~~~~~~~~
+
+A partition asks the buffer manager for page data in 1 KiB chunks, in the
+order in which its pages will be programmed, and only when its staging has
+room for the whole chunk, so a returned beat is always accepted. The top
+merges the four request streams round-robin onto ``din_req_``. Beats come
+back on ``din_`` at mid-south tagged with their channel. They are registered
+at the pins, travel north through the channel between partitions 1 and 2,
+and are broadcast along the north strip to all four partitions with a valid
+for each.
+
+Staging is four 256x64 banks, 8 KiB in all, used as a ring of eight chunks.
+The 128 bits of a beat are written into a pair of banks, 64 bits to each,
+and bit 0 of the beat address picks the pair. The output side reads one
+64-bit word every two cycles into a read-ahead buffer of at least two words
+and feeds ``ch_dat`` one 32-bit word a cycle, with no gap between pages or
+wordlines while data is staged. Why this keeps up is shown under
+Throughput.
+
+Retention
+~~~~~~~~~
+
+The scoreboard at the top keeps the four 16-bit handles of a programmed
+wordline in a 128x64 SRAM, 32 entries for each channel at address {channel,
+entry}. Flags in flops mark each entry valid, later-programmed, verified and
+failed. Each partition allocates its own 32 entries and keeps their tags, so
+it can check predecessors and program order without asking the top. An entry
+is free, waiting for the next wordline of its block to program, or waiting
+for its verify. When both have happened, the top posts one release word per
+bit-page on ``rel_`` and returns the entry to the partition. A failed
+program or verify releases with the fail code, so the buffer manager can
+program the data elsewhere.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``pclk``. The ``clk`` side of each channel's
+configuration lives in ``clk`` registers that only ``rst_n`` resets. A write
+to ``CHn_CFG`` reaches them through one synchronized request and
+acknowledge, and the partition loads it only between wordlines, so neither a
+write nor a ``presetn`` alone can tear a field or change a running channel
+(DR-5). The status registers are snapshots taken through the same kind of
+handshake. The register map is in Moshi-OSP interface, Configuration and
+status registers.
+
+Limits and special cases
+------------------------
+
+The FTL's bound
+~~~~~~~~~~~~~~~
+
+Descriptors wait in finite storage, so the FTL keeps the bound given in
+Moshi-OSP interface, The FTL's bound. Each rule closes a hang that the
+design review found:
+
+- At most ``SLOTS`` wordlines are partly sent per channel. Without it the
+  gather queue fills with descriptors that no slot can take (DR-3).
+- Every bit-page of a wordline is sent before any bit-page of the next
+  wordline of the same block. Without it one late bit-page can be stuck
+  behind a queue full of deferred descriptors of later wordlines, while the
+  slots wait for it (DR-14).
+- At most 31 blocks are open per channel, counted from the first descriptor
+  of a block until the release of its last wordline. Without it, wordlines 0
+  of new blocks can fill every slot while 31 entries wait for a successor.
+  None of them may program and the continuations find no slot (DR-12). With
+  the limit, 31 waiting entries mean 31 open blocks, so no wordline 0 of
+  another block can be in a slot.
+
+Traffic that breaks the bound may stall ``desc_``, but loses nothing. The
+stall shows in ``CHn_STATUS`` as a full queue with every descriptor
+deferred.
+
+Deferral and ``dsc_freed``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition defers a descriptor when it lacks a slot, records or a reject
+credit, when the predecessor check fails, or while the channel is disabled.
+It pulses ``dsc_freed`` when the answer to a deferred descriptor may have
+changed, which is when a slot, records, an entry or a reject credit frees, a
+program status arrives, or the configuration changes. The gather then clears
+the marks of the channel and offers its queue again from the oldest
+descriptor.
+
+Rejects
+~~~~~~~
+
+A hit whose bit-page is already set, whose cell mode differs from the
+slot's, or that names bit-page 3 of a TLC slot writes no record and changes
+no slot (DR-6). The partition sends a reject event with the bit-page and
+handle, and the top releases the handle with the reject code and counts it
+in ``CHn_REJECTS``. A partition may have two reject releases in flight
+(``REJECT_CREDITS``), and a reject that finds no credit is deferred.
+
+Failed programs
+~~~~~~~~~~~~~~~
+
+A program status with the fail bit counts as programmed for ordering, so
+wordline n+1 of the block may follow and wordline n is still verified. The
+entry's failed flag is set, and its pages are released with the fail code
+whatever the verify returns (DR-13). Treating a failed program as not
+programmed would leave the rest of the block waiting forever.
+
+Resets
+~~~~~~
+
+``rst_n`` alone drops all work in flight, without releases. The buffer
+manager and the four FICs are reset with it, so no beat of an earlier
+request arrives afterwards (DR-11). No status of an earlier command can then
+complete a new program, and no partial page can shift the data of the next
+one (DR-15). ``presetn`` alone resets only the APB registers, and traffic
+goes on unchanged. The outcome of each reset is specified in Moshi-OSP
+interface, Resets.
+
+Levels and sizes
+----------------
+
+The block has two levels. The channel partition is hardened once and placed
+four times in the same orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - cells of its own (estimate)
+     - macros
+   * - channel partition
+     - ``osp_chan``
+     - 4 (``u_chan0`` to ``u_chan3``)
+     - 23,000
+     - four ``fakeram_256x64`` (staging), one ``fakeram7_128x64`` (records)
+   * - top
+     - ``moshi_osp``
+     - 1
+     - 14,000
+     - one ``fakeram_256x64`` (gather), one ``fakeram7_128x64``
+       (scoreboard)
+
+That makes about 106,000 placed cells and 22 macros. The parameter that
+moves the partition size most is ``SLOTS``. It starts at 32 and is set
+between 16 and 48 after the first synthesis, at the value that brings the
+partition nearest 23,000 cells. It sets how many wordlines can be assembled
+at once, not the streaming rate.
+
+.. list-table:: Storage
+   :header-rows: 1
+
+   * - unit
+     - level
+     - held in
+     - size
+   * - gather queues
+     - top
+     - 256x64 SRAM
+     - four queues of 64 descriptors
+   * - open-wordline slots
+     - partition
+     - flops
+     - ``SLOTS`` tags, masks and record pointers
+   * - records
+     - partition
+     - 128x64 SRAM
+     - 128 descriptors, free list
+   * - die-plane states
+     - partition
+     - flops
+     - 16
+   * - staging
+     - partition
+     - four 256x64 SRAMs
+     - 8 KiB, eight 1 KiB chunks
+   * - retention entries
+     - top
+     - 128x64 SRAM, flags in flops
+     - 32 per channel, four handles each
+
+Partition interface
+-------------------
+
+Every partition port is registered at its edge. The south edge carries the
+channel group (``ch_cmd_valid``, ``ch_cmd_ready``, ``ch_cmd``,
+``ch_dat_valid``, ``ch_dat_ready``, ``ch_dat``, ``ch_dat_last``,
+``ch_sts_valid``, ``ch_sts``) in the pin order of the top, so each wire
+drops straight to the ``chN_`` pin below it. The north edge carries the
+rest.
+
+.. list-table:: North edge of ``osp_chan``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``dsc_valid``
+     - in
+     - 1
+     - a descriptor is offered, one-cycle pulse
+   * - ``dsc_data``
+     - in
+     - 64
+     - the offered descriptor, on a bus shared by the four partitions and
+       held until the answer
+   * - ``dsc_accept``, ``dsc_defer``
+     - out
+     - 1, 1
+     - answer, a one-cycle pulse, one of the two for each offer
+   * - ``dsc_freed``
+     - out
+     - 1
+     - pulse when a slot, records, an entry or a reject credit frees, a
+       program status arrives, or the configuration changes. It clears the
+       deferred marks of the channel in the gather.
+   * - ``din_valid``
+     - in
+     - 1
+     - a beat for this partition (one valid per partition)
+   * - ``din_data``, ``din_last``
+     - in
+     - 128, 1
+     - beat and last beat of a chunk, broadcast to the four partitions
+   * - ``dreq_valid``, ``dreq_ready``
+     - out, in
+     - 1, 1
+     - chunk request handshake
+   * - ``dreq_data``
+     - out
+     - 32
+     - chunk request in the ``din_req`` format, with the channel bits
+       filled in by the top
+   * - ``ret_valid``
+     - out
+     - 1
+     - a retention event, at most one a cycle, always taken
+   * - ``ret_kind``, ``ret_entry``
+     - out
+     - 3, 5
+     - event kind (table below) and entry
+   * - ``ret_data``
+     - out
+     - 64
+     - event data
+   * - ``ret_free_valid``, ``ret_free_entry``
+     - in
+     - 1, 5
+     - an entry comes back after its release words have been posted
+   * - ``ret_free_reject``
+     - in
+     - 1
+     - with ``ret_free_valid``, a reject credit comes back instead of an
+       entry
+   * - ``cfg_valid``, ``cfg_data``
+     - in
+     - 1, 2
+     - new channel configuration ([0] enable, [1] verify enable)
+   * - ``cfg_ack``
+     - out
+     - 1
+     - the configuration has been loaded, at a wordline boundary
+   * - ``stat_open``, ``stat_entries``
+     - out
+     - 6, 6
+     - open slots and retention entries in use, for ``CHn_STATUS``
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``rst_n`` arrives synchronized and is registered once at the edge
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - four scan chains
+
+.. list-table:: Retention events (``ret_kind``)
+   :header-rows: 1
+
+   * - kind
+     - code
+     - sent when
+     - ``ret_data``
+   * - ``RET_WRITE_TLC``, ``RET_WRITE_QLC``
+     - 1, 2
+     - the program-setups of the wordline are issued
+     - the four handles, 16 bits each
+   * - ``RET_PROGRAMMED``
+     - 3
+     - the program status arrives
+     - fail bit
+   * - ``RET_LATER``
+     - 4
+     - the wordline no longer waits for a successor (the next wordline has
+       programmed, or it is the last of its block)
+     - none
+   * - ``RET_VERIFIED``
+     - 5
+     - the verify status arrives, or the verify is skipped
+     - fail bit
+   * - ``RET_REJECT``
+     - 6
+     - a descriptor is rejected
+     - {bit-page, handle}
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything except the APB slave and its registers
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and configuration registers, top only
+
+The 1.25 ns period comes from the NAND bus. A 3,200 MT/s byte-wide bus moves
+3.2 GB/s, which is four bytes in each 800 MHz cycle. The two clocks are
+asynchronous. Both carry 38 ps of setup and 8 ps of hold uncertainty, and
+cell and net delays carry 5% OCV. In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz.
+
+Crossings between ``pclk`` and ``clk`` go through two-stage synchronizers
+behind a wrapper (``osp_sync2``) and are bounded by a ``set_max_delay`` of
+1.25 ns. Each reset pin enters the top through a synchronizer of its own
+domain (``osp_reset_sync``), and every register has a synchronous reset,
+because the ASAP7 scan flops have no asynchronous pin. In ``shift``,
+``test_mode`` takes the synchronizers out of the reset path so that the
+tester drives reset directly. Clock gates are instances of the wrapper
+``osp_clock_gate``, which synthesis maps to the ICG cell of the kit, with
+``scan_en`` on its test enable.
+
+Timing budgets
+--------------
+
+Each top port is registered close to its pin. The ``chN_`` ports are
+registered by the partition at its south edge and the other ports by top
+registers in the channels. No path runs from an input to an output without
+a register, and valid/ready inputs go through a skid register so that
+``ready`` comes from a flop.
+
+A ``clk`` cycle leaves 1,250 - 38 = 1,212 ps after setup uncertainty, and
+5% OCV on the path then takes about 60 ps of that. The top port budgets
+follow from the external delays set for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - external delay
+     - budget
+   * - ``desc_`` pin to or from its register
+     - 680 ps
+     - 1,212 - 680 = 532 ps
+   * - ``din_`` and ``rel_`` pins to or from their registers
+     - 625 ps
+     - 1,212 - 625 = 587 ps
+   * - ``chN_`` pin to or from the pin register in the partition
+     - 440 ps
+     - 1,212 - 440 = 772 ps, of which top wire and buffer take about 60 ps
+   * - partition ``ch_`` ports
+     - 500 ps
+     - 1,212 - 500 = 712 ps inside the partition
+   * - partition north ports
+     - 600 ps
+     - 1,212 - 600 = 612 ps inside the partition
+   * - APB pins to or from their registers (``pclk``)
+     - 4.0 ns
+     - 10,000 - 38 - 4,000 = 5,962 ps
+   * - SRAM clock to output, setup, hold
+     -
+     - 218, 50, 50 ps in the kit's typical view, taken as 240, 55 and 55 ps
+       with 10% added
+   * - pairing loop (match, pick, update)
+     -
+     - one cycle, about 0.7 ns at SS (estimate)
+
+The partition port budgets are our split of the top's. On the south edge the
+partition is told 500 ps, the top's 440 ps plus about 60 ps for the drop
+across the 10 um south channel and the pin buffer. On the north edge both
+sides get about half the cycle, 600 ps outside and 612 ps inside. Each
+budget leaves room on both sides because every port is registered at the
+partition edge, so a path across the boundary is one register-to-register
+path:
+
+- Inside the partition such a path is a clock-to-output and a buffer, about
+  110 ps at SS (estimate), against 612 ps on the north edge and 712 ps on
+  the south.
+- Outside, the longest north path runs from the edge of partition 0 along
+  the strip to the scoreboard at the east end, about 330 um. Buffered on M4
+  and M6 it takes about 350 ps (estimate), against 600 ps. The worst stage
+  of the retention path, which is this one, comes to about 460 ps in all.
+- On the south edge the top only has the 10 um drop and the pin buffer, well
+  inside its 60 ps.
+
+With the SRAM margins, a read leaves about 970 ps for the logic after it,
+and a write about 1,150 ps for the logic before it. The pairing loop is the
+critical path of the partition without SLVT. At about 0.7 ns plus 5% OCV
+and setup it leaves about 400 ps (estimate).
+
+Retention path
+~~~~~~~~~~~~~~
+
+The latency is counted from the cycle in which a verify status is valid at a
+``chN_sts`` pin to the cycle in which the first release word is valid at
+``rel_``. The limit is six cycles, and the path takes five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - 0
+     - partition, south edge
+     - status registered at the pin
+   * - 1
+     - partition, north edge
+     - ``RET_VERIFIED`` registered
+   * - 2
+     - north strip
+     - event registered next to the scoreboard
+   * - 3
+     - scoreboard
+     - flags updated, SRAM read issued
+   * - 4
+     - scoreboard
+     - handles read, release word registered next to the ``rel_`` pins
+   * - 5
+     - ``rel_`` pins
+     - first release word valid
+
+The spare cycle covers a longer return wire if the layout needs one.
+
+Throughput
+----------
+
+A 16 KiB page is 16,384 bytes, which at four bytes a cycle is 4,096 cycles
+on ``ch_dat``, the same rate as the NAND bus. There is no spare rate on the
+channel, so an idle ``ch_dat`` cycle inside a wordline is lost for good. The
+sustained workload holds the block to 4,096 cycles a page.
+
+``din_`` carries 16 bytes a cycle, which is four channels at four bytes
+each. With all four channels streaming, ``din_`` must take a beat in nearly
+every cycle and cannot refuse one. A partition therefore requests a chunk
+only when its staging has room for all 64 beats, and ``din_ready`` stays 1
+outside reset.
+
+The staging banks must accept those beats while feeding ``ch_dat`` without
+a gap (DR-7). Suppose the buffer manager sends one channel a chunk as a
+burst of 64 beats on consecutive cycles. Bit 0 of the beat address
+alternates, so pair 0 is written on even cycles and pair 1 on odd cycles,
+and each bank is free at least every other cycle. The output needs one
+64-bit word every two cycles. Because the read-ahead buffer holds two words,
+four cycles of ``ch_dat``, a read that waits one cycle for its bank still
+arrives before the buffer runs dry. A read on a fixed two-cycle beat would
+instead keep landing on the pair being written, losing about 13 words a
+chunk and stretching a page to about 4,300 cycles, which the exactly
+matched ``din_`` rate cannot win back.
+
+The ring also hides the latency of the buffer manager. 8 KiB is 2,048
+cycles of ``ch_dat``, so an answer to a chunk request can take over a
+thousand cycles without a gap on the channel (estimate).
+
+The gather SRAM is single-ported, so the write of an arriving descriptor and
+the read of one to offer take turns, and ``desc_`` takes at most one
+descriptor every two cycles. Four channels at 4,096 cycles a page need about
+one every 1,024 cycles.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+With the ASAP7 cell areas (a scan flop about 0.36 um2, a gate about
+0.08 um2), 23,000 cells of which about 5,600 are flops come to about
+3,400 um2. The four 256x64 SRAMs (16.72 x 42 um each) and the 128x64 SRAM
+(16.72 x 21.6 um) add 3,170 um2. At 52% starting utilization the partition
+needs about 12,640 um2, and we plan it at 86 x 147 um. The outline is fixed
+from the measured area at RTL freeze.
+
+Descriptors and beats arrive on the north edge and commands and data leave
+on the south, so data flows from north to south through the staging banks.
+The banks stand in two columns of two, one along each side, 84 um tall plus
+halos, with their pins (all on one long edge, M4) facing inward to the logic
+between them (DR-8). That leaves about 50 um of width between the columns.
+The record SRAM sits in the north half beside the pairing logic.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge, west to east, each
+directly above its channel pins. There is a 10 um channel at each end and
+between each pair of partitions, within the 12 um limit, and one along the
+south edge that holds the port buffers and pin registers. The top's own
+logic and its two SRAMs fill a strip along the north edge. The gather sits
+at the west end above the descriptor channel, the data-in distribution,
+request merge and APB slave at the centre, and the scoreboard at the east
+end above the release channel.
+
+A FinFET kit allows no 90-degree macro rotation, because fins and gates run
+one way, so every SRAM is placed in R0, R180, MX or MY (DR-16). The strip
+must therefore hold an upright 256x64 SRAM, 42 um tall, plus a halo and a
+few cell rows, so it is about 46 um tall. The outline is then
+4 x 86 + 5 x 10 = 394 um wide and 10 + 147 + 46 = 203 um tall, a ratio of
+1.94 with the long side south. The kit's SRAMs have their pins on the west
+edge in R0, so the gather SRAM is placed in MY and the scoreboard SRAM in
+R0, both facing the strip logic, and the west staging column of the
+partition is in MY and the east one in R0. Each SRAM input has room for
+about five hold buffers.
+
+The top routes signals on M1 to M7. Over a partition it has only M7, which
+runs vertically, so every horizontal top net runs in the strip or the south
+channel. The busiest point of the strip is between partitions 2 and 3. It
+carries the shared descriptor bus and the beat broadcast for partition 3
+(about 200 nets), the ``ret_`` groups of partitions 0 to 2 (240), and the
+``dreq_``, ``cfg_`` and ``stat_`` nets of partition 3 (about 50). These
+490 nets meet about 1,680 tracks on M4 and M6 in 46 um, under a third
+before power. The SRAMs stand at the ends of the strip with their pins
+facing inward, so no bus crosses them.
+
+.. list-table:: Pins and channels (estimate)
+   :header-rows: 1
+
+   * - place
+     - nets or pins
+     - room
+   * - top south edge
+     - 675 pins
+     - 394 um, about 0.58 um a pin
+   * - top north edge
+     - 129 pins (APB, clocks, resets, scan, test)
+     - 394 um
+   * - partition north edge
+     - 340 pins
+     - 86 um, about 0.25 um a pin
+   * - partition south edge
+     - 102 pins
+     - 86 um
+   * - channel between partitions 1 and 2
+     - 167 data-in and request nets
+     - about 640 vertical tracks on M3, M5 and M7 in 10 um
+
+The pin order on the south edge is written by the project: ``desc_``,
+``ch0_``, ``ch1_``, ``din_``, ``ch2_``, ``ch3_``, ``rel_`` from west to
+east, each group LSB west. APB, clock, reset, scan and test pins are on the
+north edge.
+
+The top is about 79,980 um2. The four partitions take 50,570 um2, and the
+top's own cells (about 2,070 um2, estimate) and SRAMs (1,060 um2) fill
+about a tenth of the rest. The strip height is set by the SRAM, not by
+the logic, and the spare room takes the buffers of the long strip wires.
+
+Power
+-----
+
+Partitions route on M1 to M6 and bring their power out on M6. The top
+carries power on M8 and M9 and joins the partition M6 pins with M7 straps,
+and it is fed over its M9 pins. A cell inside a partition sees the drop of
+the top grid down to the partition pins plus the drop of the partition grid
+from there, since the two add. We therefore split the 3% static limit into
+2.0% for the top, which carries the current of the whole block, and 1.0%
+inside the partition, whose grid is short. The SRAMs are taken at
+1.5 mW for each 256x64 and 1.0 mW for each 128x64, which is 7.0 mW of macro
+power in each partition and 30.5 mW in the block. The logic power comes from
+the activity of the sustained workload run.
+
+Scan
+----
+
+The design is full scan with clock gating throughout. Each partition has
+four chains on ``clk``, and the top has four on ``clk`` and one on
+``pclk``, which makes 21 in all (``scan_in`` and ``scan_out`` in Moshi-OSP
+interface, Scan). No chain mixes clocks or ends on the first stage of a
+synchronizer. With about 5,600 flops a partition chain is about 1,400 flops
+long, 14 us a load at 10 ns (estimate). The ``pclk`` chain holds only the
+APB slave and its registers and is much shorter. The chains are stitched by
+placement, and the flow lists their lengths and polarities in its scan
+report.
+
+Targets and figures
+-------------------
+
+The sustained workload streams wordlines on all four channels with the
+buffer manager model always ready. It prints ``FIGURE page_cycles N`` in
+that run only. N is the largest over the channels of the cycle count from
+the first data word of the first measured page to the last word of the last
+one, plus one, divided by the number of pages measured, with at least eight
+pages a channel after warm-up. A separate uncontended run prints
+``FIGURE release_latency_cycles N``, the largest count from a verify status
+at a pin to the first release word. The runs that cover each design review
+row are listed in Moshi-OSP design review, Tests and runs.
+
+No figure has been measured yet. The first synthesis results are recorded in
+runs/, and the Measured column is filled from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - plan (estimate)
+     - measured
+   * - cycles per 16 KiB page, worst channel
+     - 4,096
+     - 4,096
+     - not yet
+   * - retention latency
+     - 6 cycles
+     - 5 cycles
+     - not yet
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.25 ns
+     - pairing loop about 0.7 ns
+     - not yet
+   * - partition cells
+     - about 23,000
+     - 23,000 at ``SLOTS`` = 32
+     - not yet
+   * - top cells of its own
+     - about 14,000
+     - 14,000
+     - not yet
+   * - partition outline
+     - 52% starting utilization
+     - 86 x 147 um
+     - not yet
+   * - top outline
+     - about 2:1, channels at most 12 um
+     - 394 x 203 um, 10 um channels
+     - not yet
+   * - static IR drop
+     - 3% per rail
+     - 1.0% partition, 2.0% top
+     - not yet
+   * - SLVT instances
+     - 0
+     - 0
+     - not yet
