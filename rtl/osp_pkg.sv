@@ -2,7 +2,7 @@
 package osp_pkg;
 
   // sizing
-  localparam int SLOTS = 32;
+  localparam int SLOTS = 40;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int RECORDS = 128;
   localparam int RECORD_BITS = 7;
