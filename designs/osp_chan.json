@@ -32,7 +32,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "osp_tb",

@@ -1,0 +1,191 @@
+# Moshi-OSP build
+
+SHELL := /bin/bash
+LEVELS := osp_chan moshi_osp
+BUILD := build
+export BUILD_ROOT := $(BUILD)
+
+# The top is synthesized against the partition's slow timing view.
+PARTITION_VIEWS := $(BUILD)/osp_chan/views
+PARTITION_LIB := $(PARTITION_VIEWS)/osp_chan_ss.lib
+
+include tools/tools.mk
+-include build/lib/library.mk
+-include model/model.mk
+
+# The layout tool's command line comes from tools/tools.mk.
+LAYOUT_RUN ?= $(LAYPNR)
+OPENROAD ?= openroad
+
+.PHONY: all help ci ci-flow test-floorplan-check views-osp_chan \
+  $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
+    place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
+    picture-$(level) placed-picture-$(level) check-$(level))
+
+all: final-moshi_osp final-osp_chan check-osp_chan check-moshi_osp
+
+help:
+	@echo "lib, synth-LEVEL        library set and synthesis (tools/tools.mk)"
+	@echo "floorplan-LEVEL         outline, macros, taps and pins"
+	@echo "pdn-LEVEL               power grid"
+	@echo "scan-LEVEL              scan swap, global placement and scan stitch"
+	@echo "place-LEVEL             through detailed placement, with its timing"
+	@echo "cts-LEVEL               clock tree, with setup and hold repair"
+	@echo "route-LEVEL             global and detailed route"
+	@echo "final-LEVEL             fill, ECO, final.odb, .def, .v, .gds and .png"
+	@echo "eco-LEVEL               the ECO stage again, on sign-off's parasitics if newer"
+	@echo "views-osp_chan          partition abstract and timing views for the top"
+	@echo "picture-LEVEL           layout picture of the final level"
+	@echo "placed-picture-LEVEL    layout picture of the placed level"
+	@echo "check-LEVEL             floorplan and scan targets of the placed level"
+	@echo "ci-flow                 partition through global placement, with its checks"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+# GDS: the kit's cells merged into the streamed DEF. The SRAMs have no
+# layout in the kit and stay empty, as in the kit's own flow.
+KLAYOUT ?= klayout
+KIT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeram.*
+GDS_INPUTS_moshi_osp := $(BUILD)/osp_chan/final.gds $(PARTITION_VIEWS)/osp_chan.lef
+GDS_LEFS_moshi_osp := $(PARTITION_VIEWS)/osp_chan.lef
+GDS_CELLS_moshi_osp := $(BUILD)/osp_chan/final.gds
+
+# Layout stages
+# Each stage reads the previous checkpoint in $(BUILD)/LEVEL/ and writes its
+# own odb, DEF and netlist. It is redone only when the digest of its inputs
+# (STAGE.md5) changes.
+LAYOUT_COMMON := flow/common.tcl tools/hooks_backend.tcl build/lib/library.mk
+VIEW_FILES := $(PARTITION_VIEWS)/osp_chan.lef \
+  $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/osp_chan_$(corner).lib)
+LEVEL_INPUTS_osp_chan := flow/settings/osp_chan.tcl $(BUILD)/osp_chan/1_synth.sdc
+LEVEL_INPUTS_moshi_osp := flow/settings/moshi_osp.tcl $(BUILD)/moshi_osp/1_synth.sdc $(VIEW_FILES)
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define layout_stage
+$(BUILD)/$(1)/$(2).md5: $(4) $(LAYOUT_COMMON) $(LEVEL_INPUTS_$(1)) content_stamp_check
+	$$(call content_stamp,echo '$$(LAYOUT_RUN) flow/$(3).tcl'; \
+	  md5sum flow/$(3).tcl $(4) $(LAYOUT_COMMON) $(LEVEL_INPUTS_$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).md5
+	LEVEL=$(1) $$(LAYOUT_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb ;
+endef
+
+define layout_level
+$(call layout_stage,$(1),2_floorplan,floorplan,$(BUILD)/$(1)/1_synth.v scripts/pin_order.tcl)
+$(call layout_stage,$(1),3_pdn,pdn,$(BUILD)/$(1)/2_floorplan.odb)
+$(call layout_stage,$(1),4_scan_swap,scan_swap,$(BUILD)/$(1)/3_pdn.odb)
+$(call layout_stage,$(1),5_global_place,global_place,$(BUILD)/$(1)/4_scan_swap.odb)
+$(call layout_stage,$(1),6_scan_stitch,scan_stitch,$(BUILD)/$(1)/5_global_place.odb)
+$(call layout_stage,$(1),7_detail_place,detail_place,$(BUILD)/$(1)/6_scan_stitch.odb)
+
+$(call layout_stage,$(1),8_cts,clock_tree,$(BUILD)/$(1)/7_detail_place.odb)
+$(call layout_stage,$(1),9_global_route,global_route,$(BUILD)/$(1)/8_cts.odb)
+$(call layout_stage,$(1),10_detail_route,detail_route,$(BUILD)/$(1)/9_global_route.odb)
+$(call layout_stage,$(1),11_final,final,$(BUILD)/$(1)/10_detail_route.odb)
+$(call layout_stage,$(1),12_eco,eco,$(BUILD)/$(1)/11_final.odb)
+
+$(BUILD)/$(1)/6_scan_stitch.chains: $(BUILD)/$(1)/6_scan_stitch.odb ;
+
+# The final database is the ECO stage's, which copies the routed one where
+# nothing misses.
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/12_eco.odb
+	cp $(BUILD)/$(1)/12_eco.odb $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/12_eco.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/12_eco.v $(BUILD)/$(1)/final.v
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream_gds.py $(LAYOUT_COMMON) $(GDS_INPUTS_$(1))
+	$$(KLAYOUT) -zz -rd def=$(BUILD)/$(1)/final.def -rd lyt=$(KIT_LYT) \
+	  -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(GDS_LEFS_$(1)))" \
+	  -rd cells="$$(abspath $$(CELL_GDS) $(GDS_CELLS_$(1)))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$(BUILD)/$(1)/final.gds -r flow/stream_gds.py > $(BUILD)/$(1)/final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl $(LEVEL_INPUTS_$(1))
+	LEVEL=$(1) STAGE=final QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init \
+	  flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+cts-$(1): $(BUILD)/$(1)/8_cts.odb
+	@head -12 $(BUILD)/$(1)/8_cts.rpt
+route-$(1): $(BUILD)/$(1)/10_detail_route.odb
+	@head -6 $(BUILD)/$(1)/10_detail_route.rpt
+gds-$(1): $(BUILD)/$(1)/final.gds
+final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+	@head -6 $(BUILD)/$(1)/11_final.rpt
+	@head -6 $(BUILD)/$(1)/12_eco.rpt
+picture-$(1): $(BUILD)/$(1)/final.png
+
+# The ECO again, for instance on the parasitics of a sign-off run that
+# followed the last one
+eco-$(1):
+	rm -f $(BUILD)/$(1)/12_eco.md5
+	$$(MAKE) final-$(1)
+
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+scan-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
+place-$(1): $(BUILD)/$(1)/7_detail_place_func.timing
+	@head -4 $(BUILD)/$(1)/7_detail_place_func.timing
+
+# placed timing in the functional mode, with the worst paths
+$(BUILD)/$(1)/7_detail_place_func.timing: $(BUILD)/$(1)/7_detail_place.odb flow/timing_report.tcl
+	LEVEL=$(1) STAGE=7_detail_place OSP_MODE=func $$(LAYOUT_RUN) flow/timing_report.tcl \
+	  > $(BUILD)/$(1)/7_detail_place_func.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/7_detail_place_func.log; exit 1; }
+
+placed-picture-$(1): $(BUILD)/$(1)/7_detail_place.def $(LEVEL_INPUTS_$(1))
+	LEVEL=$(1) STAGE=7_detail_place QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init \
+	  flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "picture: $(BUILD)/$(1)/7_detail_place.png"
+
+check-$(1): $(BUILD)/$(1)/7_detail_place.def $(BUILD)/$(1)/6_scan_stitch.chains $(LEVEL_INPUTS_$(1))
+	LEVEL=$(1) STAGE=7_detail_place $$(OPENROAD) -exit -no_init scripts/floorplan_check.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# Partition views for the top, each corner in a session of its own, from
+# the final database
+VIEW_STAGE := final
+
+views-osp_chan: $(VIEW_FILES)
+
+$(BUILD)/osp_chan/views.md5: $(BUILD)/osp_chan/$(VIEW_STAGE).odb flow/views.tcl \
+    $(LAYOUT_COMMON) $(LEVEL_INPUTS_osp_chan) content_stamp_check
+	$(call content_stamp,echo '$(LAYOUT_RUN) $(VIEW_STAGE)'; \
+	  md5sum flow/views.tcl $(BUILD)/osp_chan/$(VIEW_STAGE).odb $(LAYOUT_COMMON) $(LEVEL_INPUTS_osp_chan))
+
+$(PARTITION_VIEWS)/osp_chan_%.lib: $(BUILD)/osp_chan/views.md5
+	@mkdir -p $(PARTITION_VIEWS)
+	LEVEL=osp_chan CORNER=$* STAGE=$(VIEW_STAGE) $(LAYOUT_RUN) flow/views.tcl \
+	  > $(PARTITION_VIEWS)/views_$*.log 2>&1 \
+	  || { tail -30 $(PARTITION_VIEWS)/views_$*.log; exit 1; }
+
+$(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS)/osp_chan_ss.lib ;
+
+build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
+
+# CI: the partition through global placement and scan stitch, failing on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply, then on the floorplan and scan targets.
+ci-flow: $(BUILD)/osp_chan/6_scan_stitch.odb
+	LEVEL=osp_chan STAGE=6_scan_stitch $(LAYOUT_RUN) flow/ci_check.tcl \
+	  > $(BUILD)/osp_chan/ci_check.log 2>&1 \
+	  || { grep "^ci check" $(BUILD)/osp_chan/ci_check.log; tail -20 $(BUILD)/osp_chan/ci_check.log; exit 1; }
+	@grep "^ci check" $(BUILD)/osp_chan/ci_check.log
+	LEVEL=osp_chan STAGE=6_scan_stitch $(OPENROAD) -exit -no_init scripts/floorplan_check.tcl
+
+# The floorplan check must refuse the placed partition with a bank turned R90.
+test-floorplan-check: $(BUILD)/osp_chan/6_scan_stitch.def
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_r90.sh
+
+# Every landing: bench and mutants, partition flow with its checks,
+# equivalence and the early sign-off of both levels
+ci:
+	scripts/ci.sh

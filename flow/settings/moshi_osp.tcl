@@ -1,0 +1,89 @@
+# Layout settings of the top, by stage
+
+# floorplan
+# The four partitions stand in a row along the south edge, with a channel at
+# each end and between each pair, a south channel for the port buffers and
+# pin registers, and a strip along the north edge for the top's own logic and
+# SRAMs. The outline follows from the partition's size and these widths,
+# which are multiples of the 0.432 um and 2.16 um placement grid. The strip
+# holds the upright gather SRAM (42 um) with a few rows below it.
+set floorplan(channel) 10.368
+set floorplan(south_channel) 10.8
+set floorplan(strip) 46.44
+set floorplan(die) {}
+set floorplan(core_margin) 1.08
+set floorplan(site) asap7sc7p5t
+set floorplan(routing_layers) M2-M7
+set floorplan(top_layer) M7
+set floorplan(tap_distance) 25
+set floorplan(partition_master) osp_chan
+set floorplan(partition_halo) 0.54
+
+# Gather SRAM at the west end of the strip with its pins facing east, and the
+# scoreboard SRAM at the east end with its pins facing west, both flush with
+# the north edge.
+set floorplan(gather_master) fakeram_256x64
+set floorplan(gather_place) {west MY}
+set floorplan(scoreboard_master) fakeram7_128x64
+set floorplan(scoreboard_place) {east R0}
+set floorplan(macro_halo) 0.54
+set floorplan(pin_band) 2.16
+
+# pins
+set pins(layer) M5
+set pins(size) {0.024 0.4}
+set pins(south_gap) 0.96
+set pins(north_margin) 20.0
+
+# power grid
+# M1 and M2 rails and M5 and M6 straps feed the top's own rows. M7 straps run
+# over everything and join the partitions' M6 pins, and M8 and M9 carry the
+# supply, with pins on M9. Straps: width, spacing, pitch and offset in um. The
+# cut pitches keep the via arrays to the deck's spacing above M6.
+set pdn(rail_width) 0.018
+set pdn(strap_m5) {0.12 0.072 2.16 1.50}
+set pdn(strap_m6) {0.288 0.096 4.32 1.504}
+set pdn(strap_m7) {0.544 0.544 8.64 2.0}
+set pdn(strap_m8) {1.6 1.6 17.28 4.0}
+set pdn(strap_m9) {1.6 1.6 17.28 4.0}
+set pdn(pin_layer) M9
+set pdn(cut_pitch_m6_m7) 0.078
+set pdn(cut_pitch_m7_m8) 0.078
+set pdn(cut_pitch_m8_m9) 0.114
+
+# scan: four clk chains and one pclk chain in the top's own logic
+set scan(chains) {
+  {clk 16 17 18 19}
+  {pclk 20}
+}
+
+# placement
+set place(density) 0.55
+set place(clock_wire_layer) M5
+set place(setup_margin) 0
+
+# clock tree
+# The SRAMs come off the clock before the tree is built and go onto the
+# register tree's leaf nearest each clock pin afterwards. The partitions stay
+# on the tree, which balances them by the insertion delay of their views.
+set cts(detached_masters) {fakeram_256x64 fakeram7_128x64}
+set cts(root_buffer) BUFx16f_ASAP7_75t_R
+set cts(sram_buffer) BUFx12_ASAP7_75t_R
+set cts(max_skew) 25
+set cts(cluster_size) 24
+set cts(cluster_diameter) 40
+set cts(setup_margin) 15
+set cts(hold_margin) 12
+set cts(scan_enable_fanout) 64
+
+# routing
+set route(clock_layers) M4-M7
+set route(layer_adjustment) {{M2 0.3} {M3 0.2} {M4 0.2} {M5 0.1} {M6 0.1} {M7 0.1}}
+set route(setup_margin) 10
+set route(hold_margin) 10
+set route(detail_slack_floor) -25
+set route(static_inputs) {scan_en test_mode}
+
+# final
+set final(fill_cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set final(extraction_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Landing checks, in order; each step's log is in build/ci/
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > build/ci/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+    tail -25 build/ci/$name.log
+  fi
+}
+
+# A partial sign-off run passes only on SIGNOFF PARTIAL, which means that
+# nothing it ran failed.
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
+}
+
+signoff_step top-function signoff/moshi_osp.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
+signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench -j 6 --out build/ci/signoff_partition
+step partition-flow make ci-flow
+step floorplan-check-refuses make test-floorplan-check
+step partition-equivalence make eqcheck-osp_chan EQCHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
+signoff_step partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def --out build/ci/early_partition
+step top-synthesis make synth-moshi_osp PARTITION_LIB=
+signoff_step top-early signoff/moshi_osp.toml --early build/moshi_osp/1_synth.v --out build/ci/early_top
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Threshold-voltage report of a netlist, DEF or GDS: instances of each ASAP7 flavour.
+
+Exits 1 on any SLVT instance, and 2 if a file can't be read or holds no cell.
+"""
+
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM-Vt"}
+KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+
+
+def masters_of_netlist(text):
+    """Masters of the instances in structural Verilog, one entry per instance."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    found = []
+    for module in re.findall(r"\bmodule\b.*?\bendmodule\b", text, flags=re.S):
+        body = module.split(";", 1)[1] if ";" in module else ""
+        for statement in body.split(";"):
+            words = statement.split()
+            if len(words) >= 2 and words[0] not in ("input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"):
+                if re.match(r"[A-Za-z_]\w*$", words[0]) and "(" in statement:
+                    found.append(words[0])
+    return found
+
+
+def masters_of_def(text):
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, flags=re.S | re.M)
+    if not section:
+        return []
+    return re.findall(r"^\s*-\s+\S+\s+(\S+)", section[1], flags=re.M)
+
+
+def masters_of_gds(path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    found = []
+    for top in layout.top_cells():
+        for cell in top.begin_instances_rec():
+            found.append(layout.cell(cell.inst_cell().cell_index()).name)
+    return [re.sub(r"\$\d+$", "", name) for name in found]
+
+
+def masters_of(path):
+    if path.suffix == ".gds":
+        return masters_of_gds(path)
+    text = path.read_text(errors="replace")
+    if path.suffix == ".def":
+        return masters_of_def(text)
+    return masters_of_netlist(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="+", type=Path, help="netlist (.v), DEF (.def) or GDS (.gds) of one level")
+    parser.add_argument("--level", help="name printed in the report, default the file's")
+    arguments = parser.parse_args()
+
+    status = 0
+    print(f"{'level':<12} {'RVT':>8} {'LVT':>8} {'SLVT':>6} {'SRAM-Vt':>8} {'macros':>7}  file")
+    for path in arguments.files:
+        try:
+            masters = masters_of(path)
+        except (OSError, ImportError, RuntimeError) as error:
+            print(f"vt_report: can't read {path}: {error}", file=sys.stderr)
+            status = max(status, 2)
+            continue
+        counts = collections.Counter()
+        other = collections.Counter()
+        for master in masters:
+            kind = KIT_CELL.match(master)
+            if kind:
+                counts[FLAVOURS[kind[1]]] += 1
+            else:
+                other[master] += 1
+        if not counts:
+            print(f"vt_report: {path} holds no cell of the kit", file=sys.stderr)
+            status = max(status, 2)
+            continue
+        level = arguments.level or path.parent.name
+        print(f"{level:<12} {counts['RVT']:>8} {counts['LVT']:>8} {counts['SLVT']:>6} {counts['SRAM-Vt']:>8} {sum(other.values()):>7}  {path}")
+        if other:
+            print("    macros and blocks: " + ", ".join(f"{name} {count}" for name, count in sorted(other.items())))
+        if counts["SLVT"]:
+            bad = sorted({master for master in masters if master.endswith("_ASAP7_75t_SL")})
+            print(f"vt_report: {path} holds {counts['SLVT']} SLVT instances: {', '.join(bad[:10])}", file=sys.stderr)
+            status = max(status, 1)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
