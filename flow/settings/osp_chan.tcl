@@ -71,9 +71,10 @@ set place(clock_wire_layer) M5
 set place(setup_margin) 0
 
 # clock tree
-# The SRAMs come off the clock before the tree is built and go onto the
-# register tree's leaf nearest each clock pin afterwards, so that they are
-# clocked with their registers rather than on an early tree of their own.
+# The SRAMs come off the clock before the tree is built. Afterwards each gets
+# a buffer of its own (sram_buffer) beside the leaf of the nearest register,
+# so that it is clocked with its registers rather than on an early tree of
+# its own.
 set cts(detached_masters) {fakeram_256x64 fakeram7_128x64}
 set cts(root_buffer) BUFx16f_ASAP7_75t_R
 set cts(sram_buffer) BUFx12_ASAP7_75t_R
@@ -91,7 +92,10 @@ set route(clock_layers) M4-M6
 set route(layer_adjustment) {{M2 0.3} {M3 0.2} {M4 0.2} {M5 0.1} {M6 0.1}}
 set route(setup_margin) 10
 set route(hold_margin) 10
-set route(detail_slack_floor) -25
+# Detailed routing starts only with setup this close to met on global
+# routes. Extracted setup came out 19 to 24 ps better than the global-route
+# estimate on the partition, and the ECO stage takes what remains.
+set route(detail_slack_floor) -40
 set route(static_inputs) {scan_en test_mode}
 
 # final
