@@ -65,7 +65,6 @@
       "+test=retention",
       "+test=bounds",
       "+test=rejects",
-      "+test=preset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

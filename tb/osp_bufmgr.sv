@@ -44,6 +44,7 @@ module osp_bufmgr
   bit          rel_pending = 0;
   logic [31:0] rel_prev = 0;
   longint      rel_offer = 0;
+  int          rel_stall = 0;
 
   assign din_valid = din_valid_q & rst_n;
   assign din_data = din_data_q;
@@ -62,6 +63,7 @@ module osp_bufmgr
     order.delete();
     req_pending = 0;
     rel_pending = 0;
+    rel_stall = 0;
   endfunction
 
   initial clear();
@@ -71,7 +73,9 @@ module osp_bufmgr
     int     ch = r.channel;
     last_progress = cyc;
     if (r.reserved != 0) fail($sformatf("data request %h has reserved bits set", r));
-    if (!ref_model.held.exists(r.handle)) fail($sformatf("channel %0d requested handle %0d, which was never taken", ch, r.handle));
+    if (ref_model.abandoned.exists(r.handle))
+      fail($sformatf("channel %0d requested handle %0d, which the reset at cycle %0d abandoned", ch, r.handle, ref_model.abandoned[r.handle]));
+    else if (!ref_model.held.exists(r.handle)) fail($sformatf("channel %0d requested handle %0d, which was never taken", ch, r.handle));
     else if (ref_model.held[r.handle].reject || ref_model.held[r.handle].d.channel != ch)
       fail($sformatf("channel %0d requested handle %0d, which it does not hold", ch, r.handle));
     if (r.chunk != next_chunk[ch])
@@ -115,7 +119,7 @@ module osp_bufmgr
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (env_reset(rst_n)) begin
       clear();
       din_valid_q <= 0;
       req_ready_q <= 0;
@@ -185,7 +189,11 @@ module osp_bufmgr
         if (rel_pending) fail($sformatf("release %h withdrawn before it was taken", rel_prev));
         rel_pending = 0;
       end
-      rel_ready_q <= chance(knob.rel_ready_pct);
+      // now and then rel_ready stays low for a long stretch, so that entries
+      // wait for their release while programs go on
+      if (rel_stall > 0) rel_stall--;
+      else if (knob.rel_stalls && chance(1) && chance(10)) rel_stall = range(500, 4000);
+      rel_ready_q <= rel_stall == 0 && chance(knob.rel_ready_pct);
     end
 
     bm_idle = order.size() == 0 && !din_valid_q;

@@ -229,7 +229,7 @@ module osp_fic
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (env_reset(rst_n)) begin
       clear();
       cmd_ready_q <= 0;
       dat_ready_q <= 0;
@@ -253,7 +253,7 @@ module osp_fic
         if (cmd_pending) fail($sformatf("ch%0d command %h withdrawn before it was taken", CH, cmd_prev));
         cmd_pending = 0;
       end
-      cmd_ready_q <= chance(knob.cmd_ready_pct[CH]);
+      cmd_ready_q <= !knob.cmd_hold[CH] && chance(knob.cmd_ready_pct[CH]);
 
       // data
       if (dat_valid === 1'b1) begin
@@ -328,6 +328,7 @@ module osp_fic
 
     fic_idle[CH] = sts_q.size() == 0 && !sts_valid_q && word == 0 && loading < 0;
     foreach (state[i]) if (state[i] != IDLE) fic_idle[CH] = 0;
+    fic_setup_waiting[CH] = cmd_pending && cmd_prev[47:44] == OP_PROGRAM_SETUP;
     fic_setups[CH] = setup_handle.size();
     fic_pages[CH] = pages_started;
   end

@@ -21,7 +21,7 @@ module osp_ftl
   assign desc_data = data_q;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (env_reset(rst_n)) begin
       // drop what was queued before the reset, keep what the test queues during it
       if (!in_reset) ftl_q.delete();
       in_reset = 1;

@@ -65,6 +65,9 @@ package osp_ref_pkg;
     bit garbage;
     bit spaced_status;
     bit bound_kept;
+    bit cmd_hold [4];
+    bit fail_even_starts;
+    bit rel_stalls;
   } knobs_t;
 
   // A word that reached din_ this many cycles ago counts as staged, so ch_dat
@@ -88,6 +91,7 @@ package osp_ref_pkg;
   int     first_offers = 0;
   bit     bm_idle = 1;
   bit     fic_idle [4];
+  bit     fic_setup_waiting [4];
   int     fic_setups [4];
   int     fic_pages [4];
 
@@ -103,6 +107,21 @@ package osp_ref_pkg;
   // clk-cycle windows of every reset after power-on
   longint reset_from [$];
   longint reset_to [$];
+
+  // The models hold their side of every port in reset while rst_n is low
+  // and, after a pulse shorter than five cycles, until four cycles after it
+  // fell: only then is the block surely past its own reset.
+  longint fall_cyc = -100;
+  longint low_cyc = -100;
+
+  function automatic bit env_reset(logic pin);
+    if (pin !== 1'b1) begin
+      if (low_cyc < cyc - 1) fall_cyc = cyc;
+      low_cyc = cyc;
+      return 1;
+    end
+    return cyc - fall_cyc <= 4;
+  endfunction
 
   function automatic void fail(string msg);
     errors++;
@@ -254,6 +273,8 @@ package osp_ref_pkg;
     longint    reject_events [4][$];
     longint    fail_events [4][$];
     longint    program_events [4][$];
+    int        start_order [4][$];
+    int        start_index [int];
     int        req_pages [4][$];
     int        setup_pages [4][$];
     int        matched [4];
@@ -261,7 +282,8 @@ package osp_ref_pkg;
     int        latency_max;
     int        latency_count;
     int        bound_breaks;
-    int        next_handle;
+    bit        handle_used [int];
+    longint    abandoned [int];
     int        accepted;
     int        releases;
 
@@ -269,15 +291,16 @@ package osp_ref_pkg;
       latency_max = 0;
       latency_count = 0;
       bound_breaks = 0;
-      next_handle = 1;
       accepted = 0;
       releases = 0;
       clear();
     endfunction
 
-    // rst_n drops all work without a release
+    // rst_n drops all work without a release; the handles it held must not come back
     function void clear();
+      foreach (held[h]) if (!held[h].released) abandoned[h] = cyc;
       wls.delete();
+      start_index.delete();
       blocks.delete();
       held.delete();
       releasing = null;
@@ -290,6 +313,7 @@ package osp_ref_pkg;
         open_blocks[c] = 0;
         partial[c] = 0;
         live[c] = 0;
+        start_order[c].delete();
         req_pages[c].delete();
         setup_pages[c].delete();
         matched[c] = 0;
@@ -297,9 +321,13 @@ package osp_ref_pkg;
       end
     endfunction
 
+    // Handles are random 16-bit values, never reused in a run, so that a stuck
+    // handle bit or a release from before a reset shows up as a foreign handle.
     function int new_handle();
-      next_handle++;
-      return next_handle - 1;
+      int h;
+      do h = int'(rnd() & 32'hffff); while (handle_used.exists(h));
+      handle_used[h] = 1;
+      return h;
     endfunction
 
     function void bound(string msg);
@@ -429,6 +457,8 @@ package osp_ref_pkg;
       if (w.state == WL_COMPLETE) begin
         w.state = WL_SETUP;
         blocks[key >> 8].started = w.wl;
+        start_index[key] = start_order[ch].size();
+        start_order[ch].push_back(key);
       end
       if (w.state != WL_SETUP) return;
       if (c.bitpage != w.setups) fail($sformatf("%s program-setup of bit-page %0d, expected %0d", key_name(key), c.bitpage, w.setups));
@@ -533,6 +563,7 @@ package osp_ref_pkg;
     function bit decide_fail(int key, bit verify);
       int ch = key >> 24;
       if (verify) return chance(knob.verify_fail_pct[ch]) || inject_verify_fail.exists(key);
+      if (knob.fail_even_starts && start_index.exists(key) && start_index[key] % 2 == 0) return 1;
       return chance(knob.prog_fail_pct[ch]) || inject_prog_fail.exists(key);
     endfunction
 
@@ -547,6 +578,10 @@ package osp_ref_pkg;
       releases++;
       if (trace) $display("%0d: release %h", cyc, data);
       if (r.reserved != 0) fail($sformatf("release word %h has reserved bits set", data));
+      if (abandoned.exists(r.handle)) begin
+        fail($sformatf("release of handle %0d, which the reset at cycle %0d abandoned", r.handle, abandoned[r.handle]));
+        return;
+      end
       if (!held.exists(r.handle)) begin
         fail($sformatf("release of handle %0d, which is not held", r.handle));
         return;

@@ -172,9 +172,12 @@ module osp_tb;
 
   always @(posedge clk) cyc <= cyc + 1;
 
-  // clk domain in reset: every ready and valid low
+  // clk domain in reset: every ready and valid low. The two cycles after
+  // rst_n rises are checked only after a pulse long enough to have reached
+  // the block.
   int rst_low = 0;
   int rst_high = 0;
+  int rst_last_low = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -182,10 +185,11 @@ module osp_tb;
       rst_high = 0;
       if (rst_low == 1) ref_model.clear();
     end else begin
+      if (rst_low > 0) rst_last_low = rst_low;
       rst_high++;
       rst_low = 0;
     end
-    if (rst_low >= 6 || (rst_n === 1'b1 && rst_high <= 2)) begin
+    if (rst_low >= 6 || (rst_n === 1'b1 && rst_high <= 2 && rst_last_low >= 6)) begin
       if ({desc_ready, din_ready, din_req_valid, rel_valid, ch_cmd_valid, ch_dat_valid} !== '0)
         fail($sformatf("clk domain in reset drives desc_ready %b din_ready %b din_req_valid %b rel_valid %b cmd_valid %b dat_valid %b",
                        desc_ready, din_ready, din_req_valid, rel_valid, ch_cmd_valid, ch_dat_valid));
@@ -326,6 +330,29 @@ module osp_tb;
     reset_to.push_back(cyc);
   endtask
 
+  // rst_n low for a single clk edge while release words wait at rel_ with
+  // rel_ready low; none of them may come out after the block's reset
+  task automatic rst_blip();
+    bit waiting = 0;
+    knob.rel_ready_pct = 0;
+    while (!waiting) begin
+      repeat (8) @(posedge clk);
+      waiting = rel_valid === 1'b1 && ftl_q.size() == 0 && !ftl_busy;
+    end
+    cycles(20);
+    $display("%s: cycle %0d rst_n low for one cycle while a release waits", test, cyc);
+    @(posedge clk);
+    #0.29;
+    rst_n = 0;
+    reset_from.push_back(cyc);
+    @(posedge clk);
+    #0.29;
+    rst_n = 1;
+    reset_to.push_back(cyc);
+    knob.rel_ready_pct = 100;
+    cycles(12);
+  endtask
+
   task automatic preset_pulse(int n);
     #2.917;
     presetn = 0;
@@ -421,6 +448,23 @@ module osp_tb;
     foreach (q[i]) ftl_q.push_back(q[i]);
   endfunction
 
+  // Per-channel descriptor lists, sent in turn so that every queue fills at
+  // the same pace; desc_ stops for every channel once one queue is full.
+  desc_t lane_q [4][$];
+
+  function automatic void push_lanes();
+    bit more = 1;
+    while (more) begin
+      more = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (lane_q[c].size() > 0) begin
+          ftl_q.push_back(lane_q[c].pop_front());
+          more = 1;
+        end
+      end
+    end
+  endfunction
+
   // random blocks of one to max_wls wordlines, fed while the channel has few live wordlines
   task automatic lane(int ch, int blocks, int max_wls, int dp_lo, int dp_hi, int max_live, int reject_pct);
     lanes_running++;
@@ -495,6 +539,9 @@ module osp_tb;
     knob.garbage = 0;
     knob.spaced_status = 0;
     knob.bound_kept = 1;
+    knob.fail_even_starts = 0;
+    knob.rel_stalls = 0;
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
   endfunction
 
   function automatic void random_knobs();
@@ -511,6 +558,7 @@ module osp_tb;
     knob.verify_min = range(20, 200);
     knob.verify_max = range(300, 900);
     knob.garbage = 1;
+    knob.rel_stalls = 1;
     $display("bench: knobs cmd_ready %0d%% dat_ready %0d%% on channel 0, rel_ready %0d%% req_ready %0d%% din gaps %0d%% latency up to %0d program %0d-%0d verify %0d-%0d",
              knob.cmd_ready_pct[0], knob.dat_ready_pct[0], knob.rel_ready_pct, knob.req_ready_pct, knob.din_gap_pct,
              knob.bm_latency_max, knob.prog_min, knob.prog_max, knob.verify_min, knob.verify_max);
@@ -619,12 +667,20 @@ module osp_tb;
     end
   endtask
 
-  // release latency, failed programs and verifies, verify disabled
+  // a short rst_n pulse, release latency, failed programs and verifies,
+  // verify disabled, and presetn alone in mid-traffic
   task automatic test_retention();
     max_cycles = 120000;
     knob.spaced_status = 1;
     knob.prog_min = 300;
     knob.prog_max = 600;
+
+    // a one-cycle rst_n pulse while rejects of every channel wait at rel_
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 3; k++) lane_q[c].push_back(make_desc(c, 6, 90, 0, 0, 0, 1));
+    push_lanes();
+    rst_blip();
+
     inject_prog_fail[wl_key(0, 0, 0, 10, 0)] = 1;
     inject_verify_fail[wl_key(0, 0, 0, 10, 1)] = 1;
     inject_verify_fail[wl_key(3, 5, 0, 40, 0)] = 1;
@@ -640,6 +696,17 @@ module osp_tb;
     ref_model.verify_en[2] = 0;
     push_wl(2, 9, 30, 0, 0, 0);
     push_wl(2, 9, 30, 1, 0, 1);
+
+    // DR-5: presetn alone while channel 2 programs; it keeps verify disabled
+    // until CH2_CFG is written again
+    while (ref_model.program_events[2].size() < 1) @(posedge clk);
+    cycles(2000);
+    preset_check(2);
+    wait_channel_quiet(2);
+    reg_write(reg_addr(REG_CH_CFG, 2), 32'h3);
+    cycles(500);
+    ref_model.verify_en[2] = 1;
+    push_wl(2, 9, 31, 0, 0, 1);
   endtask
 
   // presetn alone: pready low, the first access after it, CFG back to its
@@ -655,131 +722,283 @@ module osp_tb;
     end
   endtask
 
-  // DR-1: 32 new blocks on channel 0, two on every die-plane; 31 chains wait
-  // for a successor and the last block must wait too. DR-2 and DR-3 on
-  // channel 1, random traffic with stalls on channels 2 and 3, presetn
-  // alone in mid-traffic, and rst_n alone at the end.
-  task automatic test_bounds();
-    int          started;
-    int          programmed;
-    int          held_back;
-    int          first_started;
-    int          last_fourth;
-    int          last_duplicate;
+  // a descriptor that the open wordline of d rejects: a bit-page that it
+  // holds, the other cell mode, or bit-page 3 in TLC
+  function automatic desc_t clash_desc(desc_t d, int kind);
+    desc_t e = d;
+    e.handle = 16'(ref_model.new_handle());
+    e.last = chance(50);
+    case (kind % 3)
+      0: ;
+      1: begin
+        e.qlc = !d.qlc;
+        e.bitpage = 2'(range(0, d.qlc ? 2 : 3));
+      end
+      default: begin
+        e.qlc = 0;
+        e.bitpage = 3;
+      end
+    endcase
+    return e;
+  endfunction
+
+  // Polls CHn_STATUS until its fields match; -1 leaves a field out.
+  task automatic expect_status(int ch, int queued, int deferred, int stall, int open, int entries, string what);
     logic [31:0] value;
-    max_cycles = 600000;
+    bit          ok = 0;
+    for (int poll = 0; poll < 40 && !ok; poll++) begin
+      if (poll > 0) cycles(400);
+      reg_read(reg_addr(REG_CH_STATUS, ch), value);
+      ok = (queued < 0 || value[6:0] == queued) && (deferred < 0 || value[13:7] == deferred)
+        && (stall < 0 || value[14] == stall) && (open < 0 || value[20:15] == open)
+        && (entries < 0 || value[26:21] == entries);
+    end
+    $display("%s: cycle %0d CH%0d_STATUS %h: %0d queued, %0d deferred, stall %0d, %0d open slots, %0d entries in use",
+             test, cyc, ch, value, value[6:0], value[13:7], value[14], value[20:15], value[26:21]);
+    if (!ok) fail($sformatf("CH%0d_STATUS %h %s, expected %0d queued, %0d deferred, stall %0d, %0d open slots, %0d entries",
+                            ch, value, what, queued, deferred, stall, open, entries));
+  endtask
+
+  task automatic wait_all_rejects(int limit, string what);
+    longint start = cyc;
+    bit     pending = 1;
+    while (pending && cyc - start < limit) begin
+      @(posedge clk);
+      pending = ftl_q.size() > 0 || ftl_busy;
+      for (int c = 0; c < 4; c++) if (ref_model.reject_q[c].size() > 0) pending = 1;
+    end
+    if (pending) fail($sformatf("%s: descriptors or rejects still outstanding after %0d cycles", what, limit));
+  endtask
+
+  // DR-2, DR-3 and the slot table on every channel. A complete QLC wordline
+  // is held at the command port, so its slot stays open at no data cost, and
+  // a CHn_CFG write meanwhile must wait for the end of its program-setups.
+  // Wordlines one page short then take the other slots and all 128 records
+  // (7 QLC and 32 TLC at SLOTS = 40), a QLC wordline is deferred for want of
+  // records while a slot is still free, and every open slot rejects one bad
+  // descriptor. 64 deferred descriptors then stall each queue; once the
+  // command port runs, the queues drain and refill from their lowest free
+  // entries.
+  task automatic slot_table_phase();
+    desc_t rest [4][$];
+    desc_t sent [4][$];
+    desc_t q [$];
+    bit    held;
+    int    qlc_short = 124 - 3 * (SLOTS - 1);
+
+    if (qlc_short < 0 || qlc_short > SLOTS - 2) begin
+      fail($sformatf("the slot table case cannot fill %0d slots and 128 records at once", SLOTS));
+      return;
+    end
+
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 1;
+
+    // wordline 1 of a block whose wordline 0 never came finds no predecessor
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(make_desc(c, 14, 900, 1, 0, 0, 0));
+    for (int c = 0; c < 4; c++) begin
+      q.delete();
+      void'(build_wl(q, c, 15, 901, 0, 1, 1, 1, 0));
+      foreach (q[i]) lane_q[c].push_back(q[i]);
+    end
+    push_lanes();
+    do begin
+      @(posedge clk);
+      held = 1;
+      for (int c = 0; c < 4; c++) if (!fic_setup_waiting[c]) held = 0;
+    end while (!held);
+    for (int c = 0; c < 4; c++) expect_status(c, 1, 1, 0, 1, 1, "with one wordline held at the command port");
+
+    // not loaded while the program-setups wait
+    for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h2);
+    cycles(300);
+
+    // the other slots, one QLC wordline short of records, and the last slot
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < SLOTS - 1; j++) begin
+        bit qlc = j < qlc_short;
+        int miss;
+        q.delete();
+        void'(build_wl(q, c, j % 14, 910 + j, 0, qlc, 1, 1, 0));
+        miss = range(0, q.size() - 1);
+        rest[c].push_back(q[miss]);
+        q.delete(miss);
+        foreach (q[i]) begin
+          lane_q[c].push_back(q[i]);
+          sent[c].push_back(q[i]);
+        end
+        if (j == SLOTS - 3) lane_q[c].push_back(make_desc(c, 13, 960, 0, 0, 1, 1));
+      end
+    end
+    push_lanes();
+    for (int c = 0; c < 4; c++) expect_status(c, 2, 2, 0, SLOTS, 1, "with every slot open and one wordline short of records");
+
+    // one rejected descriptor for each short wordline
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < SLOTS - 1; j++) lane_q[c].push_back(clash_desc(sent[c][2 * j + (j < qlc_short ? j : qlc_short)], j + c));
+    push_lanes();
+    wait_all_rejects(40000, "slot table");
+
+    // two more pages of the QLC wordline and 60 duplicates fill each queue;
+    // it stays one page short, so its slot stays open for the duplicates
+    for (int c = 0; c < 4; c++) begin
+      for (int bp = 1; bp < 3; bp++) lane_q[c].push_back(make_desc(c, 13, 960, 0, bp, 1, 1));
+      for (int k = 0; k < 60; k++) lane_q[c].push_back(make_desc(c, 13, 960, 0, k % 3, 1, k % 2));
+    end
+    push_lanes();
+    foreach (rest[c, i]) lane_q[c].push_back(rest[c][i]);
+    push_lanes();
+    for (int c = 0; c < 4; c++) expect_status(c, QUEUE_DEPTH, QUEUE_DEPTH, 1, SLOTS, 1, "with the queue full");
+
+    // a later write takes over before the load; the command ports then run
+    for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h3);
+    cycles(300);
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
+    wait_all_rejects(60000, "queue drain");
+    for (int c = 0; c < 4; c++) expect_status(c, 1, 1, 0, -1, -1, "after the queue drained");
+  endtask
+
+  // wordline wl of the block that started k-th on a channel
+  function automatic desc_t started_desc(int ch, int k, int wl, int bitpage);
+    int key = ref_model.start_order[ch][k];
+    return make_desc(ch, (key >> 20) & 15, (key >> 8) & 32'hfff, wl, bitpage, 0, 1);
+  endfunction
+
+  // wordline 1 of the block that started k-th on a channel, closing its chain
+  function automatic void push_successor(int ch, int k);
+    for (int bp = 0; bp < 3; bp++) lane_q[ch].push_back(started_desc(ch, k, 1, bp));
+  endfunction
+
+  function automatic bit closed_eligible(int ch, int k);
+    int key = ref_model.start_order[ch][k];
+    return ref_model.wls.exists(key | 1) && ref_model.wls[key].eligible && ref_model.wls[key | 1].eligible;
+  endfunction
+
+  function automatic void push_chain_blocks(int first, int last);
+    for (int c = 0; c < 4; c++) begin
+      desc_t q [$];
+      for (int i = first; i <= last; i++) void'(build_wl(q, c, i % 16, 500 + i, 0, 0, 0, 0, 0));
+      foreach (q[i]) lane_q[c].push_back(q[i]);
+    end
+    push_lanes();
+  endfunction
+
+  // DR-1 on every channel: 32 new blocks, two on each die-plane, of which 31
+  // start and wait for a successor while the last is held back. Verify is
+  // disabled on all but channel 2, the FICs send statuses that the block
+  // must ignore, and program statuses of the even-numbered starts fail, so a
+  // failure must stay with its own entry. The chain of the 14th start closes
+  // first, with rel_ready low until both its wordlines are ready for
+  // release and then slow, so that the held-back block waits for an entry
+  // returned while the others are still in the scoreboard. Every other
+  // chain then gets its successor, which must be taken at once because its
+  // predecessor is held for retention.
+  task automatic chain_phase();
+    bit done;
+    int held_back [4];
+
+    knob.fail_even_starts = 1;
+    for (int c = 0; c < 4; c++) channel_knobs(c, 85, 100, 0, 1);
+    for (int c = 0; c < 4; c++) if (c != 2) reg_write(reg_addr(REG_CH_CFG, c), 32'h1);
+    cycles(1000);
+    for (int c = 0; c < 4; c++) if (c != 2) ref_model.verify_en[c] = 0;
+    cycles(60000);
+    preset_check(3);
+
+    // 31 chains wait on every channel and one block is held back
+    do begin
+      cycles(500);
+      done = 1;
+      for (int c = 0; c < 4; c++) begin
+        int programmed = 0;
+        int started = 0;
+        held_back[c] = -1;
+        for (int i = 0; i < 32; i++) begin
+          int key = wl_key(c, (i % 16) >> 1, i % 2, 500 + i, 0);
+          if (!ref_model.wls.exists(key)) continue;
+          if (ref_model.wls[key].state == WL_COMPLETE) held_back[c] = i;
+          else started++;
+          if (ref_model.wls[key].prog_done) programmed++;
+        end
+        if (programmed < 31) done = 0;
+        else if (started != 31 || held_back[c] < 0) begin
+          fail($sformatf("channel %0d started %0d of 32 new blocks", c, started));
+          return;
+        end
+      end
+    end while (!done);
+    $display("bounds: cycle %0d, 31 chains on every channel", cyc);
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 1, 31, "with 31 chains");
+
+    // close the chain of the 14th start while releases wait; channel 2
+    // follows the others, so that its entry is never the first one released
+    knob.rel_ready_pct = 0;
+    for (int c = 0; c < 4; c++) if (c != 2) push_successor(c, 13);
+    push_lanes();
+    cycles(2000);
+    push_successor(2, 13);
+    push_lanes();
+    do begin
+      cycles(100);
+      done = 1;
+      for (int c = 0; c < 4; c++) if (!closed_eligible(c, 13)) done = 0;
+    end while (!done);
+    cycles(50);
+    knob.rel_ready_pct = 5;
+    for (int c = 0; c < 4; c++) begin
+      wl_rec w = ref_model.wls[wl_key(c, (held_back[c] % 16) >> 1, held_back[c] % 2, 500 + held_back[c], 0)];
+      while (w.state == WL_COMPLETE) @(posedge clk);
+    end
+    $display("bounds: cycle %0d, the held-back blocks started", cyc);
+    knob.rel_ready_pct = 70;
+
+    // successors for the other chains, each behind a predecessor held for retention
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < ref_model.start_order[c].size(); k++) begin
+        int key = ref_model.start_order[c][k];
+        if ((key & 32'hff) == 0 && !ref_model.wls.exists(key | 1)) push_successor(c, k);
+      end
+    push_lanes();
+    while (ftl_q.size() > 0 || ftl_busy) @(posedge clk);
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, -1, -1, "after every chain got its successor");
+  endtask
+
+  // DR-2, DR-3 and the slot table, rst_n alone in mid-traffic, DR-1, and
+  // rst_n alone again, each reset followed by traffic in its first cycle
+  task automatic test_bounds();
+    max_cycles = 700000;
     knob.bound_kept = 0;
     knob.bm_interleave = 1;
     knob.bm_latency_max = 30;
-    knob.rel_ready_pct = 70;
     knob.prog_min = 300;
     knob.prog_max = 900;
-    channel_knobs(2, 70, 85, 4, 1);
-    channel_knobs(3, 85, 90, 4, 1);
+    slot_table_phase();
 
-    // channel 0 first, so that its first descriptor meets the end of reset
-    for (int i = 0; i < 32; i++) push_wl(0, i % 16, 500 + i, 0, 0, 0);
-
-    // channel 3 releases without verify until rst_n
-    reg_write(reg_addr(REG_CH_CFG, 3), 32'h1);
-    cycles(1000);
-    ref_model.verify_en[3] = 0;
-    fork
-      lane(2, 40, 3, 0, 5, 4, 25);
-      lane(2, 40, 3, 6, 15, 4, 25);
-      lane(3, 40, 3, 0, 15, 4, 25);
-    join_none
-
-    // DR-2 and DR-3 on channel 1: 31 QLC wordlines one page short and one
-    // complete wordline behind a busy die-plane fill the 32 slots and 128
-    // records; 64 descriptors of one more wordline then fill the queue, all
-    // deferred, and desc_ is held for every channel
-    push_wl(1, 15, 600, 0, 1, 1);
-    push_wl(1, 15, 601, 0, 1, 1);
-    for (int j = 0; j < 31; j++)
-      for (int bp = 0; bp < 4; bp++)
-        if (bp != j % 4) ftl_q.push_back(make_desc(1, j % 15, 610 + j, 0, bp, 1, 1));
-    for (int bp = 0; bp < 3; bp++) ftl_q.push_back(make_desc(1, 12, 650, 0, bp, 1, 1));
-    for (int k = 0; k < 61; k++) ftl_q.push_back(make_desc(1, 12, 650, 0, k % 3, 1, k % 2));
-    last_duplicate = ftl_q[$].handle;
-    for (int j = 0; j < 31; j++) ftl_q.push_back(make_desc(1, j % 15, 610 + j, 0, j % 4, 1, 0));
-    last_fourth = ftl_q[$].handle;
-
-    value = 0;
-    for (int poll = 0; poll < 60 && !value[14]; poll++) begin
-      cycles(300);
-      reg_read(reg_addr(REG_CH_STATUS, 1), value);
-    end
-    $display("bounds: cycle %0d CH1_STATUS %h during the stall", cyc, value);
-    if (!value[14] || value[6:0] != 64 || value[13:7] != 64 || value[20:15] != 32)
-      fail($sformatf("CH1_STATUS %h: expected the stall bit, 64 queued, 64 deferred and 32 open slots", value));
-
-    // once a slot frees the queue drains, every fourth page finds its record,
-    // and the duplicates come back as rejects while their wordline stays open
-    wait_rejects(1, last_duplicate);
-    while (!ref_model.held.exists(last_fourth)) @(posedge clk);
-    cycles(1500);
-    reg_read(reg_addr(REG_CH_STATUS, 1), value);
-    $display("bounds: cycle %0d CH1_STATUS %h after the fourth pages", cyc, value);
-    if (value[6:0] != 0 || value[13:7] != 0 || value[14]) fail($sformatf("CH1_STATUS %h: descriptors still queued", value));
-    ftl_q.push_back(make_desc(1, 12, 650, 0, 3, 1, 1));
-
-    // DR-5 in mid-traffic; channel 3 keeps verify disabled
-    cycles(20000);
-    preset_check(3);
-
-    // DR-1: 31 chains wait for a successor and the 32nd block is held back
-    do begin
-      cycles(200);
-      started = 0;
-      programmed = 0;
-      held_back = -1;
-      first_started = -1;
-      for (int i = 0; i < 32; i++) begin
-        int    k = wl_key(0, (i % 16) >> 1, i % 2, 500 + i, 0);
-        wl_rec w;
-        if (!ref_model.wls.exists(k)) continue;
-        w = ref_model.wls[k];
-        if (w.state == WL_COMPLETE) held_back = i;
-        else begin
-          started++;
-          if (first_started < 0) first_started = i;
-        end
-        if (w.prog_done) programmed++;
-      end
-    end while (programmed < 31);
-    $display("bounds: cycle %0d channel 0 has %0d chains, block %0d held back", cyc, ref_model.chains(0), 500 + held_back);
-    if (started != 31 || held_back < 0) fail($sformatf("channel 0 started %0d of 32 new blocks", started));
-    cycles(2000);
-    reg_read(reg_addr(REG_CH_STATUS, 0), value);
-    $display("bounds: cycle %0d CH0_STATUS %h with 31 chains", cyc, value);
-    if (value[26:21] != 31 || value[20:15] != 1) fail($sformatf("CH0_STATUS %h: expected 31 entries in use and one open slot", value));
-
-    // close one chain; the held-back block then starts
-    push_wl(0, first_started % 16, 500 + first_started, 1, 0, 1);
-    if (held_back >= 0) begin
-      wl_rec w = ref_model.wls[wl_key(0, (held_back % 16) >> 1, held_back % 2, 500 + held_back, 0)];
-      while (w.state == WL_COMPLETE) @(posedge clk);
-    end
-    cycles(2000);
-
-    // DR-11: rst_n alone in mid-traffic; new traffic is offered in its first cycle
     $display("bounds: cycle %0d rst_n alone", cyc);
-    stop_lanes();
     rst_assert();
     cycles(20);
+    push_chain_blocks(0, 31);
+    rst_release();
+    reg_expect(reg_addr(REG_CH_CFG, 2), 32'h3, "CH2_CFG after rst_n alone");
+    chain_phase();
+
+    $display("bounds: cycle %0d rst_n alone", cyc);
+    rst_assert();
+    cycles(20);
+    knob.fail_even_starts = 0;
     push_wl(0, 2, 700, 0, 0, 1);
     push_wl(1, 3, 701, 0, 0, 1);
     push_wl(2, 4, 702, 0, 0, 1);
     push_wl(3, 5, 703, 0, 0, 1);
     rst_release();
-    reg_expect(reg_addr(REG_CH_CFG, 3), 32'h3, "CH3_CFG after rst_n alone");
+    reg_expect(reg_addr(REG_CH_CFG, 3), 32'h3, "CH3_CFG after presetn and rst_n");
   endtask
 
-  // DR-6 rejects, DR-4 out-of-order bit-pages, the register map and the enable
+  // register map, the enable, DR-6 rejects and DR-4 program order
+  desc_t h_rest [4][$];
+  desc_t p1_last [4];
+
   task automatic test_rejects();
-    desc_t       q [$];
-    logic [31:0] value;
+    bit held;
     max_cycles = 150000;
     knob.bound_kept = 0;
 
@@ -827,95 +1046,90 @@ module osp_tb;
       reg_expect(reg_addr(REG_CH_CFG, c), 32'h3, "CHn_CFG after other writes");
     end
 
-    // channel 2 disabled
-    reg_write(reg_addr(REG_CH_CFG, 2), 32'h2);
-    reg_expect(reg_addr(REG_CH_CFG, 2), 32'h2, "CH2_CFG");
+    // every channel disabled: its descriptors wait, deferred
+    for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h2);
     cycles(1000);
-    ref_model.enable[2] = 0;
+    for (int c = 0; c < 4; c++) ref_model.enable[c] = 0;
 
-    // channel 2: deferred while disabled, a duplicate among them
-    ftl_q.push_back(make_desc(2, 8, 30, 0, 0, 0, 1));
-    ftl_q.push_back(make_desc(2, 8, 30, 0, 0, 0, 1));
-    ftl_q.push_back(make_desc(2, 8, 30, 0, 1, 0, 1));
-    ftl_q.push_back(make_desc(2, 8, 30, 0, 2, 0, 1));
+    // On every channel, with h the wordline-0 of a QLC block, p0 and p1 the
+    // first two wordlines of a TLC block, all on one die-plane: h opens with
+    // bit-page 3 and one other, then a TLC page and a duplicate of bit-page 3
+    // are rejected.
+    for (int c = 0; c < 4; c++) begin
+      int dp = 4 * c + 1;
+      int other = range(0, 2);
+      lane_q[c].push_back(make_desc(c, dp, 10, 0, 3, 1, 1));
+      lane_q[c].push_back(make_desc(c, dp, 10, 0, other, 1, 0));
+      lane_q[c].push_back(make_desc(c, dp, 10, 0, range(0, 2), 0, 1));
+      lane_q[c].push_back(make_desc(c, dp, 10, 0, 3, 1, 0));
+      h_rest[c].delete();
+      for (int bp = 0; bp < 3; bp++) if (bp != other) h_rest[c].push_back(make_desc(c, dp, 10, 0, bp, 1, chance(50)));
+      if (c % 2 == 0) inject_prog_fail[wl_key(c, dp >> 1, dp % 2, 20, 0)] = 1;
+      else inject_verify_fail[wl_key(c, dp >> 1, dp % 2, 20, 1)] = 1;
+    end
+    push_lanes();
+    for (int c = 0; c < 4; c++) expect_status(c, 4, 4, 0, 0, 0, "while disabled");
 
-    // channel 3: the bit-pages of three consecutive wordlines in random order
-    inject_verify_fail[wl_key(3, 4, 1, 40, 1)] = 1;
-    for (int w = 0; w < 3; w++) void'(build_wl(q, 3, 9, 40, w, 0, w == 2, 0, 0));
-    shuffle_descs(q);
-    foreach (q[i]) ftl_q.push_back(q[i]);
+    // enabled, with the command ports held: h completes once its rejects are
+    // back, starts, and keeps its slot while its first setup waits
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 1;
+    for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h3);
+    cycles(1000);
+    for (int c = 0; c < 4; c++) ref_model.enable[c] = 1;
+    wait_all_rejects(20000, "rejects of h");
+    foreach (h_rest[c, i]) lane_q[c].push_back(h_rest[c][i]);
+    push_lanes();
+    do begin
+      @(posedge clk);
+      held = 1;
+      for (int c = 0; c < 4; c++) if (!fic_setup_waiting[c]) held = 0;
+    end while (!held);
 
-    // channel 1: six duplicates, more than the two rejects a partition keeps in flight
-    ftl_q.push_back(make_desc(1, 7, 20, 0, 1, 0, 1));
-    ftl_q.push_back(make_desc(1, 7, 20, 0, 0, 0, 1));
-    for (int k = 0; k < 6; k++) ftl_q.push_back(make_desc(1, 7, 20, 0, 1, 0, k % 2));
-    wait_rejects(1, ftl_q[$].handle);
-    ftl_q.push_back(make_desc(1, 7, 20, 0, 2, 0, 1));
+    // p0: six duplicates of bit-page 0, more than the two rejects in flight,
+    // half of them with the last flag, which must not stick to p0; then a
+    // QLC page and TLC bit-page 3
+    for (int c = 0; c < 4; c++) begin
+      int dp = 4 * c + 1;
+      lane_q[c].push_back(make_desc(c, dp, 20, 0, 0, 0, 0));
+      for (int k = 0; k < 6; k++) lane_q[c].push_back(make_desc(c, dp, 20, 0, 0, 0, k % 2));
+      lane_q[c].push_back(make_desc(c, dp, 20, 0, range(0, 3), 1, 1));
+      lane_q[c].push_back(make_desc(c, dp, 20, 0, 3, 0, 1));
+    end
+    push_lanes();
+    wait_all_rejects(20000, "rejects of p0");
+    for (int c = 0; c < 4; c++) begin
+      int dp = 4 * c + 1;
+      lane_q[c].push_back(make_desc(c, dp, 20, 0, 2, 0, 0));
+      lane_q[c].push_back(make_desc(c, dp, 20, 0, 1, 0, 0));
+    end
+    push_lanes();
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 2, 1, "with h held and p0 complete");
 
-    // channel 0: a duplicate carrying the last flag, so wordline 0 must wait
-    // for wordline 1 before its verify; each wordline is completed once its
-    // rejects are back
-    ftl_q.push_back(make_desc(0, 0, 10, 0, 0, 0, 0));
-    ftl_q.push_back(make_desc(0, 0, 10, 0, 1, 0, 0));
-    ftl_q.push_back(make_desc(0, 0, 10, 0, 0, 0, 1));
-    wait_rejects(0, ftl_q[$].handle);
-    ftl_q.push_back(make_desc(0, 0, 10, 0, 2, 0, 0));
-    push_wl(0, 0, 10, 1, 0, 1);
-
-    // channel 1: QLC slot with a TLC page and a duplicate bit-page 3
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 0, 1, 1));
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 1, 0, 1));
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 3, 1, 1));
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 3, 1, 1));
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 1, 1, 1));
-    wait_rejects(1, ftl_q[$].handle);
-    ftl_q.push_back(make_desc(1, 3, 11, 0, 2, 1, 1));
-
-    // channel 0: TLC slot with bit-page 3 and a QLC page
-    ftl_q.push_back(make_desc(0, 4, 12, 0, 0, 0, 1));
-    ftl_q.push_back(make_desc(0, 4, 12, 0, 3, 0, 1));
-    ftl_q.push_back(make_desc(0, 4, 12, 0, 2, 1, 1));
-    ftl_q.push_back(make_desc(0, 4, 12, 0, 1, 0, 1));
-    wait_rejects(0, ftl_q[$].handle);
-    ftl_q.push_back(make_desc(0, 4, 12, 0, 2, 0, 1));
-
-    // channel 2 stays idle until enabled
-    while (cyc < 12000) @(posedge clk);
-    reg_read(reg_addr(REG_CH_STATUS, 2), value);
-    $display("rejects: CH2_STATUS %h while disabled", value);
-    if (value[6:0] != 4 || value[13:7] != 4 || value[20:15] != 0) fail($sformatf("CH2_STATUS %h: expected 4 queued and deferred", value));
-    ref_model.enable[2] = 1;
-    reg_write(reg_addr(REG_CH_CFG, 2), 32'h3);
+    // DR-4: once h has left its slot, p1 takes that lower slot, so the
+    // scheduler meets p1 before p0 and must leave it until p0 has programmed
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
+    for (int c = 0; c < 4; c++) begin
+      int dp = 4 * c + 1;
+      wl_rec w = ref_model.wls[wl_key(c, dp >> 1, dp % 2, 10, 0)];
+      while (w.state == WL_SETUP || w.state == WL_COMPLETE) @(posedge clk);
+    end
+    for (int c = 0; c < 4; c++) begin
+      int dp = 4 * c + 1;
+      desc_t q [$];
+      void'(build_wl(q, c, dp, 20, 1, 0, 1, 1, 100));
+      for (int i = 0; i < q.size() - 1; i++) lane_q[c].push_back(q[i]);
+      p1_last[c] = q[$];
+    end
+    push_lanes();
+    wait_all_rejects(20000, "rejects of p1");
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(p1_last[c]);
+    push_lanes();
   endtask
 
-  // DR-5: presetn alone in mid-traffic; channel 1 keeps verify disabled
-  task automatic test_preset();
-    max_cycles = 120000;
-    for (int c = 0; c < 4; c++) channel_knobs(c, 90, 95, 0, 0);
-    knob.rel_ready_pct = 80;
-    knob.req_ready_pct = 90;
-    knob.din_gap_pct = 5;
-    knob.bm_interleave = 1;
-    push_wl(0, 1, 60, 0, 0, 0);
-    push_wl(2, 2, 62, 0, 0, 1);
-    push_wl(3, 3, 63, 0, 1, 1);
-    reg_write(reg_addr(REG_CH_CFG, 1), 32'h1);
-    cycles(1000);
-    ref_model.verify_en[1] = 0;
-    push_wl(1, 6, 61, 0, 0, 1);
-    push_wl(0, 1, 60, 1, 0, 1);
-    while (ref_model.program_events[1].size() < 1) @(posedge clk);
-    cycles(2000);
-    preset_check(1);
-    wait_channel_quiet(1);
-    reg_write(reg_addr(REG_CH_CFG, 1), 32'h3);
-    cycles(500);
-    ref_model.verify_en[1] = 1;
-    push_wl(1, 6, 64, 0, 0, 1);
-  endtask
-
-  // random traffic within the bound, random stalls and gaps; odd seeds
-  // add presetn and rst_n in mid-traffic
+  // random traffic within the bound, random stalls and gaps, and rel_ready
+  // low for long stretches while programs go on; odd seeds add a second
+  // block on every channel and presetn and rst_n in mid-traffic, even seeds
+  // disable verify on one channel
   task automatic test_random(int seed);
     max_cycles = 250000;
     random_knobs();
@@ -929,25 +1143,19 @@ module osp_tb;
     for (int c = 0; c < 4; c++) begin
       fork
         automatic int ch = c;
-        lane(ch, 1, 2, 0, 3, range(2, 6), 30);
-        lane(ch, 1, 1, 2, 15, range(2, 6), 30);
+        lane(ch, 1, 1, 0, 3, range(2, 6), 30);
+        if (seed % 2 == 1) lane(ch, 1, 1, 2, 15, range(2, 6), 30);
       join_none
     end
     if (seed % 2 == 1) begin
-      cycles(range(8000, 16000));
+      cycles(range(6000, 10000));
       preset_check(0);
-      cycles(range(4000, 12000));
+      cycles(range(3000, 8000));
       stop_lanes();
       rst_assert();
       cycles(range(1, 30));
       for (int c = 0; c < 4; c++) push_wl(c, range(0, 15), 900 + c, 0, chance(50), 1, 1);
       rst_release();
-      for (int c = 0; c < 4; c++) begin
-        fork
-          automatic int ch = c;
-          lane(ch, 1, 1, 0, 15, 3, 30);
-        join_none
-      end
     end
   endtask
 
@@ -969,7 +1177,6 @@ module osp_tb;
       "retention": test_retention();
       "bounds": test_bounds();
       "rejects": test_rejects();
-      "preset": test_preset();
       "random": test_random(seed);
       default: begin
         fail($sformatf("unknown test %s", test));
