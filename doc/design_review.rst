@@ -30,7 +30,7 @@ that covers it exists and passes.
        allocates. A first wordline of a block programs only while fewer than
        31 entries wait for a successor.
      - bounds
-     - open
+     - closed
    * - DR-2
      - With ``SLOTS`` = 48 and QLC traffic, 42 slots holding three bit-pages
        and two holding one use all 128 records. No fourth bit-page can then
@@ -39,7 +39,7 @@ that covers it exists and passes.
      - A slot reserves the records of its whole wordline when it opens, and
        a miss that the free records cannot cover is deferred.
      - bounds
-     - open
+     - closed
    * - DR-3
      - With the slots of channel 0 full of incomplete wordlines, its gather
        queue fills with deferred descriptors that are offered round and
@@ -50,7 +50,7 @@ that covers it exists and passes.
        deferred one is marked and offered again only after ``dsc_freed``.
        The FTL keeps at most ``SLOTS`` wordlines partly sent per channel.
      - bounds
-     - open
+     - closed
    * - DR-4
      - With the slots full, the bit-pages of wordline 4 are deferred, a slot
        frees, and wordline 5 completes first. A scheduler that sees only
@@ -59,7 +59,7 @@ that covers it exists and passes.
      - A miss for wordline n > 0 opens a slot only when n-1 is in a slot or
        held for retention. A complete wordline waits until n-1 is held.
      - rejects
-     - open
+     - closed
    * - DR-5
      - A ``presetn`` alone in mid-page sends the reset value of the
        configuration through per-bit synchronizers. A two-bit field can read
@@ -69,8 +69,8 @@ that covers it exists and passes.
      - The ``clk`` side of the configuration is held in ``clk`` registers
        that only ``rst_n`` resets. They load through one synchronized
        request and acknowledge while the channel is between wordlines.
-     - preset
-     - open
+     - retention, bounds
+     - closed
    * - DR-6
      - A second descriptor for a bit-page that is already set, a cell-mode
        mismatch, or bit-page 3 on a TLC slot takes a record, and one of the
@@ -79,7 +79,7 @@ that covers it exists and passes.
      - Such a hit writes no record. Its handle is released with the reject
        code and counted in ``CHn_REJECTS``.
      - rejects
-     - open
+     - closed
    * - DR-7
      - A chunk burst writes the bank pairs on alternate cycles, and an output
        read on a fixed two-cycle beat can keep landing on the pair being
@@ -89,7 +89,7 @@ that covers it exists and passes.
      - Bit 0 of the beat address picks the pair. A read-ahead buffer of at
        least two words lets a read take any cycle in which its bank is free.
      - workload
-     - open
+     - closed
    * - DR-8
      - Four 256x64 SRAMs stacked in one column are 168 um tall, more than
        the 158 um partition of the first plan.
@@ -97,7 +97,7 @@ that covers it exists and passes.
      - The staging banks stand in two columns of two, one along each side,
        with their pins facing inward.
      - partition placement, floorplan check
-     - open
+     - closed
    * - DR-9
      - A 2:1 outline with 158 um partitions left a 17 um north strip,
        against a 256x64 SRAM of 16.72 um on its side and no room for the
@@ -106,7 +106,7 @@ that covers it exists and passes.
      - The strip was widened, and after DR-16 it is about 46 um. The
        partition is about 86 x 147 um and the top about 394 x 203 um.
      - floorplan check
-     - open
+     - closed
    * - DR-10
      - In a 17 um strip, separate descriptor buses, a returned-descriptor
        bus, the data-in broadcast and the request and retention groups need
@@ -116,7 +116,7 @@ that covers it exists and passes.
        with a valid each, and descriptors are never returned because they
        stay in the gather SRAM.
      - floorplan check, top placement
-     - open
+     - closed
    * - DR-11
      - Returned beats carry only their channel, so after ``rst_n`` alone a
        beat of a request issued before the reset would pass as data of a
@@ -126,7 +126,7 @@ that covers it exists and passes.
        and valid is low during reset. Moshi-OSP interface, Resets, states
        both.
      - bounds, random
-     - open
+     - closed
    * - DR-12
      - Wordlines 0 of new blocks can fill every slot while 31 entries wait
        for a successor. None of them may program and the continuations find
@@ -136,7 +136,7 @@ that covers it exists and passes.
        from its first descriptor until the release of its last wordline.
        The bench traffic keeps this, and one run works at the limit.
      - bounds
-     - open
+     - closed
    * - DR-13
      - A failed program status had no defined outcome. Taken as not
        programmed, it leaves the rest of the block waiting forever.
@@ -145,7 +145,7 @@ that covers it exists and passes.
        failed flag is set and its pages are released with the fail code
        whatever the verify returns.
      - retention
-     - open
+     - closed
    * - DR-14
      - One late bit-page can be locked out behind a gather queue full of
        deferred descriptors, while the slots wait for it.
@@ -154,7 +154,7 @@ that covers it exists and passes.
        next wordline of the same block. The bench traffic keeps this, and
        the run that breaks the bound shows the stall.
      - bounds
-     - open
+     - closed
    * - DR-15
      - After ``rst_n`` alone, a status from the flash for an earlier program
        could complete a new one, and a partial page could shift the data of
@@ -164,7 +164,7 @@ that covers it exists and passes.
        no status for earlier commands, as Moshi-OSP interface, Resets,
        states.
      - bounds, random
-     - open
+     - closed
    * - DR-16
      - The plan laid the top SRAMs on their side, but a FinFET kit allows no
        90-degree macro rotation because fins and gates run one way.
@@ -173,7 +173,7 @@ that covers it exists and passes.
        46 um tall to hold an upright 256x64 SRAM, the partition is about
        86 x 147 um at the same area, and the top about 394 x 203 um.
      - floorplan check
-     - open
+     - closed
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of
@@ -186,7 +186,9 @@ Tests and runs
 
 The bench runs are selected with ``+test=NAME``. The names below are the
 only place where the rows above are tied to a test, so a renamed run is
-corrected here.
+corrected here. Every row is closed on the bench of commit ``2f59dab``, whose
+runs all pass on the RTL, and on the layouts of runs S8 and T4.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 60 20
@@ -203,31 +205,31 @@ corrected here.
    * - ``retention``
      - Uncontended verify statuses, printing
        ``FIGURE release_latency_cycles``. Program fail, verify fail, both,
-       a later wordline after a failed program, and verify disabled.
-     - DR-13
+       a later wordline after a failed program, verify disabled, a
+       one-cycle ``rst_n`` while a release word waits, and ``presetn``
+       alone while a channel programs, with an APB access in the first
+       cycle after it and the next ``CHn_CFG`` write loaded.
+     - DR-5, DR-13
    * - ``bounds``
-     - Channel 0: 32 new blocks two to a die-plane, 31 chains waiting and
-       the 32nd held until a chain closes. Channel 1: all slots and records
-       taken by wordlines one page short, the gather queue full and
-       stalled as shown in ``CH1_STATUS``, then drained. ``presetn`` and
-       ``rst_n`` alone in mid-traffic, with a descriptor in the first
-       cycle after the reset.
+     - On every channel: 40 slots and 128 records filled, a QLC wordline
+       deferred for records with a slot free, the gather queue at 64
+       deferred descriptors and stalled as shown in ``CHn_STATUS``, then
+       drained; 31 chains waiting with the 32nd held back and every
+       chain's successor taken from a held predecessor, with failed
+       program statuses among them; a ``CHn_CFG`` write in mid-wordline;
+       ``presetn`` and ``rst_n`` alone in mid-traffic, with a descriptor in
+       the first cycle after the reset.
      - DR-1, DR-2, DR-3, DR-5, DR-11, DR-12, DR-14, DR-15
    * - ``rejects``
-     - Duplicate bit-page, cell-mode mismatch and TLC bit-page 3, more
-       rejects than credits, the bit-pages of three consecutive wordlines
-       shuffled, the register map and channel enable.
+     - On every channel: duplicate bit-page, cell-mode mismatch and TLC
+       bit-page 3, more rejects than credits, the bit-pages of three
+       consecutive wordlines shuffled with wordline n+1 in a lower slot
+       than n, the register map and channel enable.
      - DR-4, DR-6
-   * - ``preset``
-     - ``presetn`` alone in mid-traffic, an APB access in the first cycle
-       after it, the configuration kept on the ``clk`` side and the next
-       write loaded.
-     - DR-5
    * - ``random`` (seeds 1 and 2)
-     - Random traffic within the bound with random stalls on every ready
-       and gaps on ``din_``, both resets in mid-traffic (seed 1) and
-       verify disabled on one channel (seed 2), checked against the
-       reference model.
+     - Random traffic within the bound with random 16-bit handles, stalls
+       on every ready, ``rel_ready`` held low for up to 4,000 cycles and
+       gaps on ``din_``, checked against the reference model.
      - DR-11
    * - floorplan check
      - The project's script on the placed design and the flow settings

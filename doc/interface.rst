@@ -204,7 +204,9 @@ following rules for each channel. The testbench's normal traffic keeps them.
    ascending order with no gap.
 
 A descriptor whose handle is already held by the block is a fault of the
-FTL, and its outcome is undefined. Traffic that breaks rules 1 to 4 can stall
+FTL, and its outcome is undefined. So is a bit-page sent again after its
+wordline has left its slot (its program has started): it is no longer seen
+as a duplicate, and it can open a slot that never completes. Traffic that breaks rules 1 to 4 can stall
 the descriptor port. The stall is visible in ``CHn_STATUS`` (queue full with
 every queued descriptor deferred), and no descriptor is lost: the stalled
 descriptors are taken once the FTL completes the wordlines that it opened.
@@ -245,7 +247,8 @@ program-confirm. On the data port each program-setup has exactly 4,096 words
 of each page. Data words of a page may start before or after its setup has
 been taken; the FIC pairs the k-th page of data with the k-th program-setup.
 The command port may run ahead of the data port by at most eight
-program-setups. A read-verify has no data.
+program-setups. A read-verify has no data. Read-verify commands of other die-planes may
+come between the commands of one program.
 
 The FIC executes a die-plane's operations in command order. For every
 program-confirm it later returns one program status, and for every
@@ -326,7 +329,10 @@ handle is released once, with the reject code, and ``CHn_REJECTS`` counts
 it. Rejects of one channel are released in arrival order; their order
 against other releases is free. A partition keeps at most two rejects in
 flight, so a descriptor that would be rejected while two are unreleased is
-deferred and offered again later.
+deferred and offered again later. A TLC bit-page 3 that misses every slot
+is rejected only when it could have opened a slot (a free slot, the
+records and its predecessor); it then opens none. Otherwise it is deferred
+like any other miss.
 
 Data requests and beats
 -----------------------
@@ -449,10 +455,12 @@ been verified.
 A write to ``CHn_CFG`` is carried to the ``clk`` domain by one synchronized
 request and acknowledge, and is loaded into the channel's own ``clk``
 registers only while the channel is between wordlines (no program-setup or
-confirm pending). A later write before the load takes over. The status
-registers are snapshots taken in the ``clk`` domain by the same kind of
-handshake and are at most about 1 us old when read. After ``presetn`` they
-read 0 until the first snapshot, about 100 ns later.
+confirm pending). A write that arrives while an earlier one still waits for
+its load is loaded after it, so the channel can run with the earlier value
+for a few cycles first. The status registers are snapshots taken in the
+``clk`` domain by the same kind of handshake and are at most about 1 us old
+when read. After ``presetn`` they read 0 until the first snapshot, about
+100 ns later.
 
 Resets
 ------

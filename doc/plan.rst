@@ -74,9 +74,9 @@ otherwise:
 
 - The free records cover the whole wordline (three for TLC, four for QLC).
   They are reserved as the slot opens, so the pool cannot run dry with every
-  slot one bit-page short (DR-2). With ``SLOTS`` = 32 every slot can hold a
-  full QLC wordline (32 x 4 = 128 records), so this check only bites above
-  32 slots.
+  slot one bit-page short (DR-2). With 32 slots every slot could hold a
+  full QLC wordline (32 x 4 = 128 records). At the chosen ``SLOTS`` = 40 the
+  records bind first with QLC traffic, and this check decides.
 - A wordline other than 0 finds wordline n-1 of its block in a slot or held
   for retention, so slots do not fill with wordlines that cannot program
   (DR-4).
@@ -236,15 +236,19 @@ four times in the same orientation.
    * - top
      - ``moshi_osp``
      - 1
-     - 14,000
+     - 17,000 (first planned at 14,000)
      - one ``fakeram_256x64`` (gather), one ``fakeram7_128x64``
        (scoreboard)
 
-That makes about 106,000 placed cells and 22 macros. The parameter that
-moves the partition size most is ``SLOTS``. It starts at 32 and is set
-between 16 and 48 after the first synthesis, at the value that brings the
-partition nearest 23,000 cells. It sets how many wordlines can be assembled
-at once, not the streaming rate.
+That makes about 109,000 placed cells and 22 macros. The parameter that
+moves the partition size most is ``SLOTS``. It started at 32 and was set
+after the first synthesis to 40, the value between 16 and 48 that brings the
+partition nearest 23,000 cells (22,918 at 40 against 20,866 at 32). It sets
+how many wordlines can be assembled at once, not the streaming rate. The
+top's own logic came to about 17,000 cells, mostly because the 32-bit
+status counters cross to ``pclk`` with holding and copy registers (about
+1,400 flops), so its planned size is corrected to 17,000. The first
+synthesis figures are recorded in the runs folder.
 
 .. list-table:: Storage
    :header-rows: 1
@@ -699,8 +703,8 @@ pages a channel after warm-up. A separate uncontended run prints
 at a pin to the first release word. The runs that cover each design review
 row are listed in Moshi-OSP design review, Tests and runs.
 
-No figure has been measured yet. The first synthesis results are recorded in
-runs/, and the Measured column is filled from there.
+The measured figures, each with the run that made it, are kept in the
+README's table of results and in the runs folder, not here.
 
 .. list-table::
    :header-rows: 1
@@ -708,40 +712,30 @@ runs/, and the Measured column is filled from there.
    * - target
      - limit
      - plan (estimate)
-     - measured
    * - cycles per 16 KiB page, worst channel
      - 4,096
      - 4,096
-     - not yet
    * - retention latency
      - 6 cycles
      - 5 cycles
-     - not yet
    * - ``clk`` at SS, 0.63 V, 100 C
      - 1.25 ns
      - pairing loop about 0.7 ns
-     - not yet
    * - partition cells
      - about 23,000
-     - 23,000 at ``SLOTS`` = 32
-     - not yet
+     - 23,000, ``SLOTS`` set by synthesis
    * - top cells of its own
      - about 14,000
-     - 14,000
-     - not yet
+     - 17,000 (corrected from 14,000)
    * - partition outline
      - 52% starting utilization
      - 86 x 147 um
-     - not yet
    * - top outline
      - about 2:1, channels at most 12 um
      - 394 x 203 um, 10 um channels
-     - not yet
    * - static IR drop
      - 3% per rail
      - 1.0% partition, 2.0% top
-     - not yet
    * - SLVT instances
      - 0
      - 0
-     - not yet

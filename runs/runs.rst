@@ -1,0 +1,168 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS for setup and
+the worse of SS and FF for hold, in ps, from the flow's own extraction
+unless the row is a sign-off run. Records: ``r01_first_synthesis``
+(synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
+(B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
+top) and ``r05_mutants``. Excerpts of the sign-off reports are in
+``runs/signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - netlist
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - P1
+     - ``osp_chan``
+     - ``SLOTS`` = 32
+     - detailed placement
+     - +78.6
+     - 0
+     -
+     - 0
+     -
+     - 56.2% placed
+   * - P2
+     - ``moshi_osp``
+     - ``SLOTS`` = 32
+     - detailed placement
+     - +77.8
+     - 0
+     -
+     - 0
+     -
+     -
+   * - B1
+     - ``osp_chan``
+     - ``SLOTS`` = 32
+     - clock tree (stopped)
+     -
+     -
+     - 1,144 hold buffers
+     -
+     -
+     -
+   * - B3
+     - ``osp_chan``
+     - ``SLOTS`` = 32
+     - detailed route
+     - +33.9 (global route)
+     - 0
+     - +12.0
+     - 0
+     - 416 router markers
+     -
+   * - B4
+     - ``osp_chan``
+     - ``SLOTS`` = 32
+     - GDS
+     - +105.8
+     - 0
+     - +8.5
+     - 0
+     - 0 router
+     - 7,190
+   * - B6
+     - ``osp_chan``
+     - ``SLOTS`` = 32
+     - GDS
+     - +94.5
+     - 0
+     - +11.9
+     - 0
+     - 0 router
+     - 6,962
+   * - B7
+     - ``osp_chan``
+     - ``SLOTS`` = 40
+     - GDS
+     - +125.7
+     - 0
+     - +11.2
+     - 0
+     - 0 router
+     - 7,324
+   * - S8
+     - ``osp_chan``
+     - B7 (sign-off, whole run)
+     - sign-off
+     - +152
+     - 0
+     - +10.5
+     - 0
+     - 0 judged
+     - 7,275 cells and SRAMs
+   * - T1
+     - ``moshi_osp``
+     - B4 views
+     - GDS
+     - -85.6 (test pins only)
+     -
+     - +11.7
+     - 0
+     - 0 router
+     - 54,959
+   * - T2
+     - ``moshi_osp``
+     - B6 views
+     - GDS
+     - -2.0 (test pins only)
+     - -3.4
+     - +12.0
+     - 0
+     - 0 router
+     - 54,842
+   * - T3
+     - ``moshi_osp``
+     - B7 views
+     - global route (stopped)
+     - -25.1
+     -
+     -
+     - 0
+     -
+     -
+   * - T4
+     - ``moshi_osp``
+     - B7 views
+     - GDS, after ECO
+     - +2.2
+     - 0
+     - +12.8
+     - 0
+     - 0 router
+     - 57,260
+   * - S7
+     - ``moshi_osp``
+     - T4 (sign-off, slack, electrical, clocks)
+     - sign-off, partial
+     - +44.1
+     - 0
+     - +11.6
+     -
+     -
+     -
+   * - S9, S10
+     - ``moshi_osp``
+     - T4 (sign-off, layout groups and LVS)
+     - sign-off, partial
+     -
+     -
+     -
+     - 0
+     - 0 router markers, LVS clean
+     - 82,727 die
+
+The partition and top databases were rebuilt from commit ``dfa1f15`` at
+20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
+and area).
