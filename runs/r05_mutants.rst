@@ -65,9 +65,15 @@ an entry returned on the wrong ``ret_free`` pulse) were caught in rounds 1
 to 4 and survive the final bench; they are listed as a weakness of the bench
 and not yet answered.
 
-The partition's own draw in its whole run S8 (bench of ``02c96f5``) caught
-20 of 30 and 16 of 20; it is listed in ``signoff/pending`` until rerun on the
-final bench.
+The partition's own draw is not the top's. In its whole run S8 (bench of
+``02c96f5``) it caught 20 of 30 and 16 of 20, and on the final bench (run
+S13) 21 of 30 and 16 of 20, so the control bar passes and the overall one
+does not. Its survivors point at cases the bench still lacks: a QLC
+wordline whose bit-page 3 arrives well after the other three (slot
+completion ignoring bit-page 3 survives), a program status for one entry
+while another entry is programming on a different die-plane (the fail
+flag), the wordline compare of the predecessor check, and the die-plane
+idle decode. They stand in ``signoff/pending`` with that figure.
 
 A probe made while tracing survivors showed one deviation from the first
 wording of the interface: a ``CHn_CFG`` value written while an earlier one

@@ -6,7 +6,7 @@ the worse of SS and FF for hold, in ps, from the flow's own extraction
 unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
-top) and ``r05_mutants``. Excerpts of the sign-off reports are in
+top) and ``r05_mutants`` (S13). Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -162,6 +162,26 @@ top) and ``r05_mutants``. Excerpts of the sign-off reports are in
      - 0
      - 0 router markers, LVS clean
      - 82,727 die
+   * - S12
+     - ``moshi_osp``
+     - rebuilt T4 (sign-off, slack, electrical, clocks)
+     - sign-off, partial
+     - +44.1
+     - 0
+     - +11.6
+     -
+     -
+     -
+   * - S13
+     - ``osp_chan``
+     - bench of ``2f59dab`` (sign-off, mutants)
+     - sign-off, partial
+     -
+     -
+     -
+     -
+     -
+     - 21 of 30 mutants
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
