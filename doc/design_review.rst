@@ -174,6 +174,51 @@ that covers it exists and passes.
        86 x 147 um at the same area, and the top about 394 x 203 um.
      - floorplan check
      - closed
+   * - DR-17
+     - With fewer records than four for each open block, 2 QLC blocks and 5
+       records deadlock: one slot reserves its records, the other block's
+       bit-pages are deferred and fill the queue ahead of the pages that
+       would complete the first.
+     - medium
+     - The plan states the sizing rule, records at least four times the
+       open-block limit. 128 records against 31 open blocks leave four
+       spare.
+     - bounds (all 128 records filled on every channel), model
+       ``msg-short-records``
+     - closed
+   * - DR-18
+     - A duplicate bit-page that arrives before the genuine one completes
+       the wordline, which programs. The genuine page then misses every
+       slot, opens one that never completes and is never released, and the
+       channel can stall. A reject held back for lack of a credit can be
+       overtaken the same way.
+     - medium
+     - Stated in the interface as an FTL fault with its outcome. The model
+       passes with two changes together, rejecting a miss whose tag matches
+       a retention entry and holding a credit-less reject on its offer;
+       the RTL has neither yet.
+     - model ``msg-faults``, ``msg-faults-fixed``
+     - open
+   * - DR-19
+     - A bit-page with the wrong cell mode that reaches an empty slot first
+       sets the slot's mode, so the correct pages are rejected and the slot
+       never completes.
+     - low
+     - Stated in the interface as an FTL fault with its outcome.
+     - model ``msg-mode-mismatch``
+     - open
+   * - DR-20
+     - The record SRAM is single-ported, but the plan lets the pairing loop
+       write a record in the same cycle as the sequencer reads one.
+     - high
+     - The pairing write takes the port and the sequencer's read waits a
+       cycle, as the partition RTL does.
+     - model ``pipe``, ``pipe-record-port``; every bench run
+     - closed
+
+Rows DR-17 to DR-20 come from the protocol models of the message flow and
+of the partition's pipeline (``make model``), which were checked
+exhaustively at small sizes.
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of

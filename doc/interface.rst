@@ -204,12 +204,21 @@ following rules for each channel. The testbench's normal traffic keeps them.
    ascending order with no gap.
 
 A descriptor whose handle is already held by the block is a fault of the
-FTL, and its outcome is undefined. So is a bit-page sent again after its
-wordline has left its slot (its program has started): it is no longer seen
-as a duplicate, and it can open a slot that never completes. Traffic that breaks rules 1 to 4 can stall
-the descriptor port. The stall is visible in ``CHn_STATUS`` (queue full with
-every queued descriptor deferred), and no descriptor is lost: the stalled
-descriptors are taken once the FTL completes the wordlines that it opened.
+FTL, and its outcome is undefined. So are two other faults, whose outcome is
+given here. A bit-page sent again after its wordline has left its slot (its
+program has started) is no longer seen as a duplicate: it opens a slot that
+never completes, and its handle is not released. A bit-page with the wrong
+cell mode that reaches an empty slot first sets the slot's mode, so the
+correct bit-pages of that wordline are rejected as mismatches and the slot
+never completes. Either fault can in the end stall the channel.
+
+Traffic that breaks rules 1 to 4 can stall the descriptor port. The stall is
+visible in ``CHn_STATUS`` (queue full with every queued descriptor
+deferred), and no accepted descriptor is lost or released twice. A stall
+that comes from wordlines left partly sent ends when the FTL completes them.
+A stall that comes from breaking rule 2 or 3 can be permanent: the bit-page
+that would let the channel move can no longer enter the full queue, and only
+``rst_n`` ends it.
 
 Flash commands and data
 -----------------------

@@ -169,9 +169,17 @@ design review found:
   the limit, 31 waiting entries mean 31 open blocks, so no wordline 0 of
   another block can be in a slot.
 
-Traffic that breaks the bound may stall ``desc_``, but loses nothing. The
-stall shows in ``CHn_STATUS`` as a full queue with every descriptor
-deferred.
+Traffic that breaks the bound may stall ``desc_``. The stall shows in
+``CHn_STATUS`` as a full queue with every descriptor deferred, and nothing
+accepted is lost. A stall from partly sent wordlines ends when the FTL
+completes them, but one from breaking rule 2 or 3 of the bound can be
+permanent until ``rst_n``, as the protocol model's counterexamples show.
+
+The record pool must hold a whole QLC wordline for every open block, so the
+records must number at least four times the open-block limit. With 128
+records and 31 open blocks that leaves four records spare (128 against 124).
+With ``SLOTS`` at 31 or more, rule 1 of the bound follows from rules 2 and 3,
+and under rule 3 the chain limit of 31 never holds back a wordline 0.
 
 Deferral and ``dsc_freed``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
