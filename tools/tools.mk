@@ -55,8 +55,8 @@ build/osp_chan/1_synth.sdc build/moshi_osp/1_synth.sdc: build/%/1_synth.sdc: bui
 # Equivalence with the RTL: the synthesized netlist, and then a later netlist
 # of the flow where EQCHECK_NETLIST_LEVEL names one (for example
 # build/osp_chan/6_scan_stitch.v), against the synthesized one.
-EQCHECK_NETLIST_osp_chan ?=
-EQCHECK_NETLIST_moshi_osp ?=
+EQCHECK_NETLIST_osp_chan ?= $(LATER_NETLIST_osp_chan)
+EQCHECK_NETLIST_moshi_osp ?= $(LATER_NETLIST_moshi_osp)
 
 EQCHECK_COMMAND = $(EQCHECK_JOB) $* build/$*/1_synth.v build/$*/1_synth_stages build/$*/1_synth_eqcheck \
   $(EQCHECK_NETLIST_$*) > build/$*/1_synth_eqcheck.log 2>&1 \
@@ -69,3 +69,9 @@ eqcheck-osp_chan: eqcheck-%: build/%/1_synth.v $(EQCHECK_NETLIST_osp_chan)
 eqcheck-moshi_osp: eqcheck-%: build/%/1_synth.v $(EQCHECK_NETLIST_moshi_osp)
 	$(EQCHECK_COMMAND)
 	@grep -a "Verdict" build/$*/1_synth_eqcheck.log
+
+# Names the rest of the project uses
+.PHONY: equivalence-osp_chan equivalence-moshi_osp
+LAYOUT_RUN := $(LAYPNR)
+equivalence-osp_chan: eqcheck-osp_chan
+equivalence-moshi_osp: eqcheck-moshi_osp
