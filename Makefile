@@ -13,8 +13,7 @@ include tools/tools.mk
 -include build/lib/library.mk
 -include model/model.mk
 
-# The layout tool's command line comes from tools/tools.mk.
-LAYOUT_RUN ?= $(LAYPNR)
+# The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
 .PHONY: all help ci ci-flow test-floorplan-check views-osp_chan \
