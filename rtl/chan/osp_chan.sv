@@ -68,7 +68,6 @@ module osp_chan
   logic [49:0]                       offer_data;
   logic                              beat_valid;
   logic [127:0]                      beat_data;
-  logic                              beat_last;
   logic                              free_valid;
   logic [ENTRY_BITS-1:0]             free_entry;
   logic                              free_reject;
@@ -235,7 +234,6 @@ module osp_chan
 
   always_ff @(posedge beat_clk) begin
     beat_data <= din_data;
-    beat_last <= din_last;
   end
 
   // The input valids follow their pins and have no reset of their own: our
@@ -603,7 +601,6 @@ module osp_chan
     .scan_en     (scan_en),
     .din_valid   (beat_valid),
     .din_data    (beat_data),
-    .din_last    (beat_last),
     .dreq_valid  (data_dreq_valid),
     .dreq_ready  (!dreq_valid),
     .dreq_data   (data_dreq_data),

@@ -12,7 +12,6 @@ module osp_chan_data
   // beats from the north edge registers
   input  logic         din_valid,
   input  logic [127:0] din_data,
-  input  logic         din_last,
 
   // chunk requests, to the north edge registers
   output logic         dreq_valid,
@@ -56,7 +55,6 @@ module osp_chan_data
     .scan_en     (scan_en),
     .din_valid   (din_valid),
     .din_data    (din_data),
-    .din_last    (din_last),
     .chunk_freed (chunk_freed),
     .dat_valid   (dat_valid),
     .dat_ready   (dat_ready),

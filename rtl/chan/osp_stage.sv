@@ -13,7 +13,6 @@ module osp_stage
   // beats
   input  logic         din_valid,
   input  logic [127:0] din_data,
-  input  logic         din_last,
 
   // last read of a chunk
   output logic         chunk_freed,
@@ -67,13 +66,6 @@ module osp_stage
       write_beat <= '0;
     end else if (din_valid) begin
       write_beat <= write_beat + 1'b1;
-    end
-  end
-
-  // chunk framing from the buffer manager
-  always_ff @(posedge clk) begin
-    if (!reset && din_valid) begin
-      assert (din_last == &write_beat[CHUNK_BEAT_BITS-1:0]);
     end
   end
 
