@@ -698,6 +698,46 @@ APB slave and its registers and is much shorter. The chains are stitched by
 placement, and the flow lists their lengths and polarities in its scan
 report.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f1cd882``. Its logic is that of ``bec8ddd``,
+which every earlier layout was built from. The one change between them
+removes a simulation assertion that the top's gate-level run tripped before
+reset, and leaves the synthesized netlist as it was. From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and each one is recorded with that reason.
+
+The outline is fixed from the partition's measured area at the freeze. The
+partition's synthesized cells and macros cover 6,474 um2 (3,304 um2 of
+logic and 3,170 um2 of SRAM). At 52% starting utilization that asks for a
+core of 12,450 um2, and the floorplan gives 12,494 um2 (51.8%) inside a die
+of 87.696 x 148.230 um (12,999 um2), on the row and track grid. The top
+then follows from the floorplan above:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - die area
+     - ratio
+   * - ``osp_chan``
+     - 87.696 um
+     - 148.230 um
+     - 12,999 um2
+     - upright, 1:1.69
+   * - ``moshi_osp``
+     - 402.624 um
+     - 205.470 um
+     - 82,727 um2
+     - 1.96:1, long side south
+
+The top's channels between and beside the partitions are 10.368 um wide and
+its south channel 10.80 um, and the strip along the north edge is 46.44 um
+tall. Both outlines are set in the flow's settings of each level.
+
 Targets and figures
 -------------------
 

@@ -6,11 +6,12 @@
 # pin registers, and a strip along the north edge for the top's own logic and
 # SRAMs. The outline follows from the partition's size and these widths,
 # which are multiples of the 0.432 um and 2.16 um placement grid. The strip
-# holds the upright gather SRAM (42 um) with a few rows below it.
+# holds the upright gather SRAM (42 um) with a few rows below it. The die
+# that these gave is fixed at RTL freeze.
 set floorplan(channel) 10.368
 set floorplan(south_channel) 10.8
 set floorplan(strip) 46.44
-set floorplan(die) {}
+set floorplan(die) {402.624 205.470}
 set floorplan(core_margin) 1.08
 set floorplan(site) asap7sc7p5t
 set floorplan(routing_layers) M2-M7

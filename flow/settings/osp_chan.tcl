@@ -1,12 +1,12 @@
 # Layout settings of the channel partition, by stage
 
 # floorplan
-# The outline follows from the synthesized area (cells and SRAMs) at the
+# The outline followed from the synthesized area (cells and SRAMs) at the
 # starting utilization and aspect below, rounded up to the site and row grid.
-# At RTL freeze the measured outline is written into floorplan(die) and stays.
+# It is fixed at RTL freeze to the die that this gave.
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.71
-set floorplan(die) {}
+set floorplan(die) {87.696 148.230}
 set floorplan(core_margin) 1.08
 set floorplan(site) asap7sc7p5t
 set floorplan(routing_layers) M2-M6
