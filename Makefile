@@ -12,11 +12,13 @@ PARTITION_LIB := $(PARTITION_VIEWS)/osp_chan_ss.lib
 include tools/tools.mk
 -include build/lib/library.mk
 -include model/model.mk
+-include tools/sim.mk
+-include scripts/flat_timing.mk
 
 # The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
-.PHONY: all help ci ci-flow test-floorplan-check views-osp_chan \
+.PHONY: all help ci signoff ci-flow test-floorplan-check views-osp_chan \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
     picture-$(level) placed-picture-$(level) check-$(level))
@@ -38,6 +40,7 @@ help:
 	@echo "placed-picture-LEVEL    layout picture of the placed level"
 	@echo "check-LEVEL             floorplan and scan targets of the placed level"
 	@echo "ci-flow                 partition through global placement, with its checks"
+	@echo "signoff                 every level rebuilt to GDS, signed off, and the project's checks"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 # GDS: the kit's cells merged into the streamed DEF. The SRAMs have no
@@ -188,3 +191,8 @@ test-floorplan-check: $(BUILD)/osp_chan/6_scan_stitch.def
 # equivalence and the early sign-off of both levels
 ci:
 	scripts/ci.sh
+
+# Every level to GDS, its whole sign-off run, and the project's own checks:
+# Vt report, floorplan targets, scan shift, reset, flat timing
+signoff:
+	scripts/signoff_all.sh

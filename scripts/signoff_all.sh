@@ -1,0 +1,56 @@
+#!/bin/bash
+# Sign-off of every level from the committed files, then the project's own checks.
+# Each step's log is in build/signoff_all/; every step runs even after a failure.
+set -u
+mkdir -p build/signoff_all
+passed=0
+failed=0
+failures=""
+jobs=${SIGNOFF_JOBS:-4}
+flags=${SIGNOFF_FLAGS:-}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > build/signoff_all/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED in $((SECONDS - start)) s"
+    tail -15 build/signoff_all/$name.log
+  fi
+}
+
+# A level is signed off only on SIGNOFF PASS; OPEN means its misses are all
+# in signoff/pending, which still counts as a failure here.
+level() {
+  local name=$1
+  step "$name" bash -c "signoff run signoff/$name.toml -j $jobs $flags | tail -40 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+}
+
+# Layout of both levels, ECO stages included
+step build make final-osp_chan views-osp_chan final-moshi_osp
+
+# One whole run at a time: the partition first, since the top's levels
+# check reads its verdict
+level osp_chan
+level moshi_osp
+
+# Project checks
+step vt-report python3 scripts/vt_report.py build/osp_chan/final.v build/osp_chan/final.gds \
+  build/moshi_osp/final.v build/moshi_osp/final.gds
+step targets-osp_chan make check-osp_chan
+step targets-moshi_osp make check-moshi_osp
+step scan-shift-osp_chan make scan-shift-osp_chan
+step scan-shift-moshi_osp make scan-shift-moshi_osp
+step reset-check-rtl make reset-check-rtl
+step reset-check-osp_chan make reset-check-osp_chan
+step reset-check-moshi_osp make reset-check-moshi_osp
+step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
+
+echo "signoff: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
