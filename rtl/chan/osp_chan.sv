@@ -654,14 +654,26 @@ module osp_chan
     if (!ch_dat_valid || dat_take) begin
       if (dat_skid_valid) begin
         ch_dat <= dat_skid;
-        ch_dat_last <= dat_skid_last;
       end else if (dat_push) begin
         ch_dat <= data_dat;
-        ch_dat_last <= data_dat_last;
       end
     end else if (dat_push) begin
       dat_skid <= data_dat;
       dat_skid_last <= data_dat_last;
+    end
+  end
+
+  // The last flag is a control output, so it is reset with the valid and is
+  // never unknown at the pin.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ch_dat_last <= 1'b0;
+    end else if (!ch_dat_valid || dat_take) begin
+      if (dat_skid_valid) begin
+        ch_dat_last <= dat_skid_last;
+      end else if (dat_push) begin
+        ch_dat_last <= data_dat_last;
+      end
     end
   end
 
