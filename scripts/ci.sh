@@ -33,6 +33,8 @@ signoff_step top-function signoff/moshi_osp.toml --only lock,design,bench,mutant
 signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench -j 6 --out build/ci/signoff_partition
 step partition-flow make ci-flow
 step floorplan-check-refuses make test-floorplan-check
+step scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-check reset-check-rtl \
+  CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
 step partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
 signoff_step partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def --out build/ci/early_partition
 step top-synthesis make synth-moshi_osp PARTITION_LIB=
