@@ -692,11 +692,22 @@ The design is full scan with clock gating throughout. Each partition has
 four chains on ``clk``, and the top has four on ``clk`` and one on
 ``pclk``, which makes 21 in all (``scan_in`` and ``scan_out`` in Moshi-OSP
 interface, Scan). No chain mixes clocks or ends on the first stage of a
-synchronizer. With about 5,600 flops a partition chain is about 1,400 flops
-long, 14 us a load at 10 ns (estimate). The ``pclk`` chain holds only the
-APB slave and its registers and is much shorter. The chains are stitched by
-placement, and the flow lists their lengths and polarities in its scan
-report.
+synchronizer. The partition's 5,093 flops make chains of 1,274 and 1,273
+flops, 12.7 us a load at 10 ns. The top's own chains on ``clk`` hold 829 to
+832 flops, and the ``pclk`` chain, with the APB slave and its registers,
+holds 560. The chains are stitched by placement, and the flow lists their
+lengths and polarities in its scan report.
+
+Two short simulations of the final netlists check what sign-off does not.
+The scan shift (``make scan-shift-LEVEL``) holds ``test_mode`` and
+``scan_en`` at 1 and shifts a pseudo-random sequence into every chain at
+once, with every other input unknown. It fails unless each sequence comes
+out of its ``scan_out`` after exactly the length and in the polarity of the
+scan report, with no unknown once the chain has filled. The reset check
+(``make reset-check-rtl`` and ``reset-check-LEVEL``) holds each reset pin low
+for five edges of its clock, with every data input unknown and every input
+valid at 0. After release, no valid, ready, last, answer or APB response may
+be unknown, and no valid may rise.
 
 RTL freeze
 ----------
