@@ -51,6 +51,12 @@ step reset-check-osp_chan make reset-check-osp_chan
 step reset-check-moshi_osp make reset-check-moshi_osp
 step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
 
+# Each project check refuses its bad input
+step vt-report-refuses tests/cases/vt_report_slvt.sh
+step scan-shift-refuses make test-scan-shift
+step reset-check-refuses make test-reset-check
+step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
+
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
