@@ -1,0 +1,15 @@
+name,figure,value
+osp_chan,bench_page_cycles,4096
+osp_chan,bench_release_latency_cycles,5
+osp_chan,cell_area_um2,4147.15
+osp_chan,core_area_um2,12494.2
+osp_chan,die_area_um2,12999.2
+osp_chan,excepted_endpoints,0
+osp_chan,exceptions,4
+osp_chan,hold_slack_ns,0.011143
+osp_chan,period_ns,1.25
+osp_chan,power_mw,22.2424
+osp_chan,setup_slack_ns,0.153746
+osp_chan,synth_cells,23064
+osp_chan,timed_endpoints,21752
+osp_chan,wire_length_um,197496
