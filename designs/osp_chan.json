@@ -66,7 +66,8 @@
       "+test=bounds",
       "+test=rejects",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,8 +45,13 @@ module osp_fic
 
   // status port
   status_t     sts_q [$];
+  status_t     wrong_q [$];
   status_t     sts_cur;
   bit          sts_real = 0;
+
+  // data pauses near the end of chunks
+  int          pause = 0;
+  int          pauses = 0;
 
   // handshakes
   logic        cmd_ready_q = 0;
@@ -81,7 +86,9 @@ module osp_fic
     early.delete();
     early_page = 0;
     sts_q.delete();
+    wrong_q.delete();
     sts_real = 0;
+    pause = 0;
     cmd_pending = 0;
     dat_pending = 0;
     page_handle[CH].delete();
@@ -165,6 +172,7 @@ module osp_fic
         state[dp] = VERIFY;
         key[dp] = k;
         due[dp] = cyc + range(knob.verify_min, knob.verify_max);
+        if (knob.wrong_status) queue_wrong(dp, 0);
         ref_model.on_verify_cmd(CH, k);
       end
       default: ;
@@ -199,6 +207,13 @@ module osp_fic
       pages_done++;
       page_last[CH].push_back(cyc);
     end
+
+    // The pause starts a little earlier in each chunk, so that over a few
+    // pages the staging read stops at every position near a chunk's end.
+    if (pauses < knob.dat_pauses && word % 256 == 256 - 2 - pauses % 32) begin
+      pause = knob.dat_pause_cycles;
+      pauses++;
+    end
   endfunction
 
   function automatic logic [15:0] status_word(int dp, bit verify, bit failed);
@@ -209,6 +224,27 @@ module osp_fic
     s[5] = failed;
     if (knob.garbage) s[15:6] = rnd();
     return s;
+  endfunction
+
+  // a status of the other kind for a die-plane with an operation in flight,
+  // sent only while that operation still is
+  function automatic void queue_wrong(int dp, bit verify);
+    status_t s;
+    s.dp = dp;
+    s.word = status_word(dp, verify, rnd() % 2);
+    wrong_q.push_back(s);
+  endfunction
+
+  function automatic bit wrong_ready(output logic [15:0] s);
+    status_t w;
+    while (wrong_q.size() > 0) begin
+      w = wrong_q.pop_front();
+      if (w.word[4] ? state[w.dp] == PROG : state[w.dp] == VERIFY) begin
+        s = w.word;
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // a status the block must ignore: wrong kind, or a die-plane with nothing in flight
@@ -272,7 +308,8 @@ module osp_fic
         if (ref_model.beat_cyc[CH].size() > 0 && ref_model.beat_cyc[CH][0] <= cyc - STAGED_CYCLES)
           fail($sformatf("ch%0d data idle although its next word arrived at cycle %0d", CH, ref_model.beat_cyc[CH][0]));
       end
-      dat_ready_q <= chance(knob.dat_ready_pct[CH]);
+      dat_ready_q <= chance(knob.dat_ready_pct[CH]) && pause == 0;
+      if (pause > 0) pause--;
 
       // status sampled by the block at this edge
       if (sts_valid_q) begin
@@ -290,6 +327,7 @@ module osp_fic
             if (pages_done >= page_end[dp]) begin
               state[dp] = PROG;
               due[dp] = cyc + range(knob.prog_min, knob.prog_max);
+              if (knob.wrong_status) queue_wrong(dp, 1);
             end
           end
           PROG, VERIFY: begin
@@ -317,7 +355,7 @@ module osp_fic
         if (knob.spaced_status) last_sts_cyc = cyc;
       end else begin
         logic [15:0] s;
-        if (knob.spurious[CH] && chance(2) && spurious(s)) begin
+        if (wrong_ready(s) || (knob.spurious[CH] && chance(2) && spurious(s))) begin
           sts_valid_q <= 1;
           sts_q_word <= s;
         end else begin

@@ -68,6 +68,9 @@ package osp_ref_pkg;
     bit cmd_hold [4];
     bit fail_even_starts;
     bit rel_stalls;
+    bit wrong_status;
+    int dat_pauses;
+    int dat_pause_cycles;
   } knobs_t;
 
   // A word that reached din_ this many cycles ago counts as staged, so ch_dat

@@ -541,6 +541,9 @@ module osp_tb;
     knob.bound_kept = 1;
     knob.fail_even_starts = 0;
     knob.rel_stalls = 0;
+    knob.wrong_status = 0;
+    knob.dat_pauses = 0;
+    knob.dat_pause_cycles = 0;
     for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
   endfunction
 
@@ -1159,6 +1162,136 @@ module osp_tb;
     end
   endtask
 
+  // Filler wordlines keep the low slots: wordline 0 of count blocks, two of
+  // three bit-pages each, on every channel. They stay open until rst_n.
+  function automatic void push_fillers(int first_block, int count);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < count; k++)
+        for (int bp = 0; bp < 2; bp++) lane_q[c].push_back(make_desc(c, k % 16, first_block + k, 0, bp, 0, 1));
+    push_lanes();
+  endfunction
+
+  // one wordline on every channel, on the same die-plane and block
+  function automatic void push_every(int dp, int block, int wl, bit qlc, bit last, int first_bp, int last_bp);
+    for (int c = 0; c < 4; c++)
+      for (int bp = first_bp; bp <= last_bp; bp++) lane_q[c].push_back(make_desc(c, dp, block, wl, bp, qlc, last));
+    push_lanes();
+  endfunction
+
+  task automatic wait_sent();
+    while (ftl_q.size() > 0 || ftl_busy) @(posedge clk);
+  endtask
+
+  task automatic wait_held();
+    bit held;
+    do begin
+      @(posedge clk);
+      held = 1;
+      for (int c = 0; c < 4; c++) if (!fic_setup_waiting[c]) held = 0;
+    end while (!held);
+  endtask
+
+  // waits until that wordline has reached a state on every channel
+  task automatic wait_wl(int dp, int block, int wl, wl_state_e state, int limit, string what);
+    longint start = cyc;
+    bit     done = 0;
+    while (!done && cyc - start < limit) begin
+      @(posedge clk);
+      done = 1;
+      for (int c = 0; c < 4; c++) begin
+        int key = wl_key(c, dp >> 1, dp % 2, block, wl);
+        if (!ref_model.wls.exists(key) || ref_model.wls[key].state < state) done = 0;
+      end
+    end
+    if (!done) fail($sformatf("%s: not %s after %0d cycles", what, state.name(), limit));
+  endtask
+
+  task automatic slots_reset();
+    $display("slots: cycle %0d rst_n alone", cyc);
+    rst_assert();
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
+    cycles(20);
+  endtask
+
+  // Slot positions that only a nearly full slot table reaches, one step
+  // after another, with rst_n alone between them to drop the fillers. The
+  // next step's descriptors are queued during each reset.
+  // 1. Wordline 0 of a block in slot 14 waits at the held command port, which
+  //    puts it in a retention entry, and wordlines 1 to 3 follow into slots
+  //    15 to 17: each finds its predecessor in a slot and must open at once,
+  //    without a false hit on it.
+  // 2. A QLC wordline in slot 16 waits for its bit-page 3 and must not start
+  //    before it.
+  // 3. A QLC wordline programs from slot 21, with its records above 40.
+  // 4. A TLC wordline in slot 30 rejects a duplicate of bit-page 0 and then
+  //    programs with its own handles.
+  // 5. Eight single-wordline blocks keep eight retention entries busy while
+  //    rel_ready is low, with wrong-kind statuses during every program and
+  //    verify and long chN_dat_ready pauses near the end of chunks, while
+  //    the staging ring is full.
+  task automatic test_slots();
+    int dp [8] = '{15, 14, 15, 13, 15, 12, 11, 10};
+    max_cycles = 250000;
+    knob.wrong_status = 1;
+
+    // step 1
+    for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 1;
+    push_fillers(1100, 14);
+    push_every(3, 1190, 0, 0, 0, 0, 2);
+    wait_held();
+    for (int wl = 1; wl < 4; wl++) push_every(3, 1190, wl, 0, wl == 3, 0, 2);
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 18, 1, "with wordlines 0 to 3 of a block in slots 14 to 17");
+
+    // step 2
+    slots_reset();
+    push_fillers(1200, 16);
+    push_every(5, 1290, 0, 1, 1, 0, 2);
+    rst_release();
+    wait_sent();
+    cycles(3000);
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 17, 0, "with a QLC wordline short of bit-page 3 in slot 16");
+    push_every(5, 1290, 0, 1, 1, 3, 3);
+    wait_wl(5, 1290, 0, WL_CONFIRMED, 20000, "QLC wordline from slot 16");
+
+    // step 3
+    slots_reset();
+    push_fillers(1300, 21);
+    for (int c = 0; c < 4; c++) begin
+      desc_t q [$];
+      void'(build_wl(q, c, 6, 1390, 0, 1, 1, 1, 0));
+      foreach (q[i]) lane_q[c].push_back(q[i]);
+    end
+    push_lanes();
+    rst_release();
+    wait_wl(6, 1390, 0, WL_CONFIRMED, 20000, "QLC wordline from slot 21");
+
+    // step 4
+    slots_reset();
+    push_fillers(1400, 30);
+    push_every(7, 1490, 0, 0, 1, 0, 1);
+    rst_release();
+    wait_sent();
+    push_every(7, 1490, 0, 0, 1, 0, 0);
+    wait_all_rejects(20000, "duplicate in slot 30");
+    push_every(7, 1490, 0, 0, 1, 2, 2);
+    wait_wl(7, 1490, 0, WL_CONFIRMED, 20000, "TLC wordline from slot 30");
+
+    // step 5
+    slots_reset();
+    knob.rel_ready_pct = 0;
+    knob.dat_pauses = 32;
+    knob.dat_pause_cycles = 160;
+    for (int c = 0; c < 4; c++) begin
+      inject_prog_fail[wl_key(c, dp[2] >> 1, dp[2] % 2, 1592, 0)] = 1;
+      inject_verify_fail[wl_key(c, dp[4] >> 1, dp[4] % 2, 1594, 0)] = 1;
+    end
+    for (int i = 0; i < 8; i++) push_every(dp[i], 1590 + i, 0, 0, 1, 0, 2);
+    rst_release();
+    for (int i = 0; i < 8; i++) wait_wl(dp[i], 1590 + i, 0, WL_SETUP, 150000, "eight single-wordline blocks");
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, -1, 8, "with eight wordlines started and rel_ready low");
+    knob.rel_ready_pct = 100;
+  endtask
+
   initial begin : main
     int seed;
     seed = 1;
@@ -1178,6 +1311,7 @@ module osp_tb;
       "bounds": test_bounds();
       "rejects": test_rejects();
       "random": test_random(seed);
+      "slots": test_slots();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();
