@@ -232,7 +232,8 @@ Tests and runs
 The bench runs are selected with ``+test=NAME``. The names below are the
 only place where the rows above are tied to a test, so a renamed run is
 corrected here. Every row is closed on the bench of commit ``2f59dab``, whose
-runs all pass on the RTL, and on the layouts of runs S8 and T4.
+runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
+``slots`` was added later for the partition's mutant score.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +277,17 @@ runs all pass on the RTL, and on the layouts of runs S8 and T4.
        on every ready, ``rel_ready`` held low for up to 4,000 cycles and
        gaps on ``din_``, checked against the reference model.
      - DR-11
+   * - ``slots``
+     - On every channel, with the low slots held by half-sent wordlines:
+       a block's wordlines 0 to 3 in slots 14 to 17, each finding its
+       predecessor in a slot; a QLC wordline in slot 16 that waits for its
+       bit-page 3; programs from slots 21 and 30, the latter after a
+       rejected duplicate; eight retention entries in use with
+       ``rel_ready`` low, with statuses of the wrong kind during programs
+       and verifies, and ``chN_dat_ready`` pauses near chunk ends while
+       the staging is full. ``rst_n`` alone separates the steps, with the
+       next descriptors offered in the first cycle after it.
+     - DR-4, DR-6, DR-7, DR-11
    * - floorplan check
      - The project's script on the placed design and the flow settings
        (utilization, keep-outs, pin sides, macro orientation, chains,
