@@ -717,7 +717,11 @@ which every earlier layout was built from. The one change between them
 removes a simulation assertion that the top's gate-level run tripped before
 reset, and leaves the synthesized netlist as it was. From here on an RTL
 change needs a reason from a report, a review finding or a failing test,
-and each one is recorded with that reason.
+and each one is recorded with that reason. The one change since is
+``14e208d``, which resets ``ch_dat_last`` with its valid because the
+four-state reset check found the flag unknown after reset at every level.
+With it synthesis maps the partition to 23,059 logic cells instead of
+22,908, and the outline stays as it is.
 
 The outline is fixed from the partition's measured area at the freeze. The
 partition's synthesized cells and macros cover 6,474 um2 (3,304 um2 of

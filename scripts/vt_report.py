@@ -63,7 +63,7 @@ def main():
     arguments = parser.parse_args()
 
     status = 0
-    print(f"{'level':<12} {'RVT':>8} {'LVT':>8} {'SLVT':>6} {'SRAM-Vt':>8} {'macros':>7}  file")
+    print(f"{'level':<12} {'RVT':>8} {'LVT':>8} {'SLVT':>6} {'SRAM-Vt':>8} {'other':>7}  file")
     for path in arguments.files:
         try:
             masters = masters_of(path)
@@ -86,7 +86,7 @@ def main():
         level = arguments.level or path.parent.name
         print(f"{level:<12} {counts['RVT']:>8} {counts['LVT']:>8} {counts['SLVT']:>6} {counts['SRAM-Vt']:>8} {sum(other.values()):>7}  {path}")
         if other:
-            print("    macros and blocks: " + ", ".join(f"{name} {count}" for name, count in sorted(other.items())))
+            print("    other cells (macros, blocks, vias): " + ", ".join(f"{name} {count}" for name, count in sorted(other.items())))
         if counts["SLVT"]:
             bad = sorted({master for master in masters if master.endswith("_ASAP7_75t_SL")})
             print(f"vt_report: {path} holds {counts['SLVT']} SLVT instances: {', '.join(bad[:10])}", file=sys.stderr)
