@@ -1,4 +1,19 @@
 name,figure,value
+moshi_osp,bench_page_cycles,4096
+moshi_osp,bench_release_latency_cycles,5
+moshi_osp,cell_area_um2,3983.34
+moshi_osp,core_area_um2,81418.3
+moshi_osp,die_area_um2,82727.2
+moshi_osp,excepted_endpoints,2040
+moshi_osp,exceptions,12
+moshi_osp,hold_slack_ns,0.010925
+moshi_osp,max_delays_ns,1.25
+moshi_osp,period_ns,1.25
+moshi_osp,power_mw,101.282
+moshi_osp,setup_slack_ns,0.011573
+moshi_osp,synth_cells,17212
+moshi_osp,timed_endpoints,18358
+moshi_osp,wire_length_um,328060
 osp_chan,bench_page_cycles,4096
 osp_chan,bench_release_latency_cycles,5
 osp_chan,cell_area_um2,4147.15
