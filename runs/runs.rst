@@ -6,7 +6,8 @@ the worse of SS and FF for hold, in ps, from the flow's own extraction
 unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
-top) and ``r05_mutants`` (S13). Excerpts of the sign-off reports are in
+top), ``r05_mutants`` (S13) and ``r06_frozen_signoff`` (the runs at RTL
+freeze, S14 onwards). Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -182,6 +183,76 @@ top) and ``r05_mutants`` (S13). Excerpts of the sign-off reports are in
      -
      -
      - 21 of 30 mutants
+   * - S14
+     - ``moshi_osp``
+     - T4 (sign-off, whole run, stopped in DRC)
+     - sign-off, partial
+     -
+     -
+     -
+     -
+     - 62 of 173 windows run
+     - gate-level runs failed on an RTL assertion
+   * - B8
+     - ``osp_chan``
+     - frozen RTL ``9e9a907``, clean checkout
+     - GDS
+     - +142.7
+     - 0
+     - +10.9
+     - 0
+     - 0 router
+     - 7,324
+   * - T5
+     - ``moshi_osp``
+     - B8 views, clean checkout
+     - GDS, ECO found nothing
+     - +11.0
+     - 0
+     - +12.8
+     - 0
+     - 0 router
+     - 57,261
+   * - S15
+     - ``osp_chan``
+     - B8 (sign-off, whole run)
+     - sign-off
+     - +153.7
+     - 0
+     - +11.1
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - U1 to U3
+     - ``osp_chan``
+     - bench with run ``slots`` (sign-off, mutants)
+     - sign-off, partial
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 mutants
+   * - S16
+     - ``moshi_osp``
+     - T5 (sign-off, whole run)
+     - sign-off
+     - +11.6
+     - 0
+     - +10.9
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F1
+     - both, flat
+     - S15 and S16 parasitics
+     - flat timing
+     - +30.5
+     - 0
+     - +10.9
+     -
+     -
+     -
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
