@@ -475,12 +475,13 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized by
-two flops in their own domain. Every register has a synchronous reset. A
-domain is in reset from at most four of its clock cycles after its pin falls
-until at least two cycles after the pin rises. While ``clk`` logic is in
-reset, ``desc_ready``, ``din_ready``, ``din_req_valid``, ``rel_valid``,
-``chN_cmd_valid`` and ``chN_dat_valid`` are 0. While ``pclk`` logic is in
-reset, ``apb_pready`` is 0.
+two flops in their own domain. Every control register has a synchronous
+reset, and data registers that a valid qualifies have none. A domain is in
+reset from at most four of its clock cycles after its pin falls until at
+least two cycles after the pin rises. While ``clk`` logic is in reset,
+``desc_ready``, ``din_ready``, ``din_req_valid``, ``rel_valid``,
+``chN_cmd_valid``, ``chN_dat_valid`` and ``chN_dat_last`` are 0. While
+``pclk`` logic is in reset, ``apb_pready`` is 0.
 
 ``rst_n`` alone abandons all work in flight: queued descriptors, slots,
 staged data and retention entries are dropped with no release. The buffer
