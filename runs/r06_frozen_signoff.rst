@@ -208,3 +208,31 @@ on its bad input and refused it.
    * - flat timing
      - not written
      - pass, +30.5 ps setup, +10.9 ps hold
+
+**make signoff (S17, S18).** ``make signoff`` ran in the clean work tree
+at ``ae0bc4d``, whose layout stamps matched the build of ``9e9a907``, so
+its build step redid nothing. Its partition run (S17), on the bench with
+the run ``slots``, ended::
+
+    PASS  mutants      2 of 2 items passed, 1694 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS osp_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with 27 of 30 and 18 of 20 mutants caught and every figure within 2% of
+the record that S15 wrote. This is the partition's sign-off.
+
+Its top run (S18) passed every check but one, and that one failed on our
+list, not on the design::
+
+    FAIL  levels       1 of 2 items passed, 0 s
+          fail pending/*: nothing fails under the pending row moshi_osp:levels: remove the row
+    SIGNOFF FAIL moshi_osp (not signed off): 29 passed; failed: levels
+
+The levels item itself passed on the partition's new verdict, but the
+pending row that S16 had needed was still in the checkout, and the run
+reads the list when it starts. The row was removed (``db60a5c``). Every
+project check of the same ``make signoff`` passed: Vt report, floorplan
+targets at both levels, scan shift, reset check on the RTL and both
+netlists, flat timing with the figures of F1, and each check's refusal of
+its bad input. The whole ``make signoff`` took 89 minutes, 28 of them in
+the partition's run and 57 in the top's, most of which is its DRC.

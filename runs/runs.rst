@@ -253,6 +253,26 @@ freeze, S14 onwards). Excerpts of the sign-off reports are in
      -
      -
      -
+   * - S17
+     - ``osp_chan``
+     - B8, bench with run ``slots`` (``make signoff``)
+     - sign-off, PASS
+     - +153.7
+     - 0
+     - +11.1
+     - 0
+     - 0 judged
+     - 27 of 30 mutants
+   * - S18
+     - ``moshi_osp``
+     - T5 (``make signoff``)
+     - sign-off, FAIL on a stale pending row
+     - +11.6
+     - 0
+     - +10.9
+     - 0
+     - 0 judged
+     - 82,727 die
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
