@@ -236,3 +236,15 @@ targets at both levels, scan shift, reset check on the RTL and both
 netlists, flat timing with the figures of F1, and each check's refusal of
 its bad input. The whole ``make signoff`` took 89 minutes, 28 of them in
 the partition's run and 57 in the top's, most of which is its DRC.
+
+**Top, whole run with the list empty (S19).** The top's run again at
+``db60a5c``, with the same layout and an empty pending list, ended::
+
+    PASS  drc          3 of 3 items passed, 3711 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS moshi_osp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+so each level now has a passing whole run on the frozen layout. The
+requirements ask for one ``make signoff`` run that passes at every level,
+which is still to be made in one piece.

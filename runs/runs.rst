@@ -273,6 +273,16 @@ freeze, S14 onwards). Excerpts of the sign-off reports are in
      - 0
      - 0 judged
      - 82,727 die
+   * - S19
+     - ``moshi_osp``
+     - T5, pending list empty
+     - sign-off, PASS
+     - +11.6
+     - 0
+     - +10.9
+     - 0
+     - 0 judged
+     - 82,727 die
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
