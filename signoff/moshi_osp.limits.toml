@@ -94,3 +94,9 @@ max = 4096
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 402.624 x 205.470 um, from the partition's
+# 52% starting utilization and 10.4 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 82730

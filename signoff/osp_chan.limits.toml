@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# outline fixed at RTL freeze: 87.696 x 148.230 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13000
