@@ -193,19 +193,26 @@ that covers it exists and passes.
        channel can stall. A reject held back for lack of a credit can be
        overtaken the same way.
      - medium
-     - Stated in the interface as an FTL fault with its outcome. The model
-       passes with two changes together, rejecting a miss whose tag matches
-       a retention entry and holding a credit-less reject on its offer;
-       the RTL has neither yet.
-     - model ``msg-faults``, ``msg-faults-fixed``
+     - A miss whose tag matches one of the partition's retention entries is
+       rejected and counted in ``CHn_REJECTS`` instead of opening a slot.
+       A reject that finds no credit holds its offer until a credit
+       returns, so nothing overtakes it. The tag compare sits in the check
+       stage beside the predecessor lookup, off the pairing loop. The
+       outcome of the fault is stated in the interface.
+     - model ``msg-faults``, ``msg-faults-fixed``; bench run ``faults``
+       (not yet written)
      - open
    * - DR-19
      - A bit-page with the wrong cell mode that reaches an empty slot first
        sets the slot's mode, so the correct pages are rejected and the slot
        never completes.
      - low
-     - Stated in the interface as an FTL fault with its outcome.
-     - model ``msg-mode-mismatch``
+     - No fix, the outcome is stated in the interface. Only the descriptors
+       carry the cell mode and TLC and QLC blocks share a die-plane, so a
+       per-channel mode would drop mixed traffic, a per-block mode would
+       need a table of every block, and the first page of a block has
+       nothing earlier to be checked against.
+     - model ``msg-mode-mismatch``; bench run ``faults``
      - open
    * - DR-20
      - The record SRAM is single-ported, but the plan lets the pairing loop

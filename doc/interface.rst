@@ -204,13 +204,34 @@ following rules for each channel. The testbench's normal traffic keeps them.
    ascending order with no gap.
 
 A descriptor whose handle is already held by the block is a fault of the
-FTL, and its outcome is undefined. So are two other faults, whose outcome is
-given here. A bit-page sent again after its wordline has left its slot (its
-program has started) is no longer seen as a duplicate: it opens a slot that
-never completes, and its handle is not released. A bit-page with the wrong
-cell mode that reaches an empty slot first sets the slot's mode, so the
-correct bit-pages of that wordline are rejected as mismatches and the slot
-never completes. Either fault can in the end stall the channel.
+FTL, and its outcome is undefined. Two other faults of the FTL have the
+outcome given here.
+
+A bit-page sent twice, in two descriptors with different handles, is
+rejected when it arrives second, whichever of the two the FTL meant. While
+the wordline is in its slot, the second one hits a bit-page that is already
+set. Once the wordline's program has started, the second one misses every
+slot, but its tag is held for retention, so it is rejected too (see
+Rejects). A wordline is held for retention from its first program-setup
+until the last release word of the wordline has been posted. The wordline
+is programmed and released with the handle that arrived first. For example,
+if a second bit-page 0 arrives before the intended one and completes the
+wordline, the wordline programs with the second one's data, and the intended
+handle is released with the reject code and counted in ``CHn_REJECTS``. A
+bit-page sent after its wordline has been released is taken as the start of
+a new wordline, which never completes. For the same reason a block may be
+written again, after its erase, only once every wordline of it has been
+released.
+
+A bit-page with the wrong cell mode that reaches an empty slot first sets
+the slot's mode. The correct bit-pages of that wordline then hit the slot
+with the other mode and are rejected, and the slot never completes. The
+wrong page's handle is not released, and the slot and its reserved records
+stay taken until ``rst_n``. The later wordlines of the block wait for this
+one, so the fault can in the end stall the channel. The block cannot tell
+the wrong page from the right one: the cell mode is carried only by the
+descriptors, TLC and QLC blocks share a channel and a die-plane, and the
+first page of a block has no earlier page to be checked against.
 
 Traffic that breaks rules 1 to 4 can stall the descriptor port. The stall is
 visible in ``CHn_STATUS`` (queue full with every queued descriptor
@@ -333,15 +354,22 @@ Rejects
 
 A descriptor that hits an open slot is rejected when its bit-page is already
 set in the slot, when its cell mode differs from the slot's, or when it names
-bit-page 3 of a TLC wordline. A rejected descriptor changes no slot. Its
-handle is released once, with the reject code, and ``CHn_REJECTS`` counts
-it. Rejects of one channel are released in arrival order; their order
-against other releases is free. A partition keeps at most two rejects in
-flight, so a descriptor that would be rejected while two are unreleased is
-deferred and offered again later. A TLC bit-page 3 that misses every slot
-is rejected only when it could have opened a slot (a free slot, the
-records and its predecessor); it then opens none. Otherwise it is deferred
-like any other miss.
+bit-page 3 of a TLC wordline. A descriptor that misses every slot is
+rejected when its tag (channel, die, plane, block, wordline) is held for
+retention, whatever the slots and records. A TLC bit-page 3 that misses
+every slot is rejected only when it could have opened a slot (a free slot,
+the records and its predecessor); it then opens none. Otherwise it is
+deferred like any other miss.
+
+A rejected descriptor changes no slot. Its handle is released once, with the
+reject code, and ``CHn_REJECTS`` counts it. Rejects of one channel are
+released in arrival order; their order against other releases is free. A
+partition keeps at most two rejects in flight. A descriptor that would be
+rejected while two are unreleased is neither accepted nor deferred until a
+reject word of its channel has been taken at ``rel_`` and its credit has
+returned, a few cycles later. It is then accepted and rejected, so no later
+descriptor of the channel can overtake it. The gather makes one offer at a
+time, so no channel is offered a descriptor meanwhile.
 
 Data requests and beats
 -----------------------
@@ -395,7 +423,8 @@ descriptor is compared with every slot's tag in one cycle:
 
 - A hit with a new bit-page of the slot's cell mode sets the bit-page and
   stores the descriptor in a reserved record.
-- A hit that would be rejected is rejected (see Rejects).
+- A hit that would be rejected, or a miss on a wordline held for retention,
+  is rejected (see Rejects).
 - A miss opens a slot only when all three hold: the free records cover the
   whole wordline (three for TLC, four for QLC), a wordline other than 0 finds
   wordline n-1 of its block in a slot or held for retention, and a slot is
@@ -528,6 +557,9 @@ Hazards and their outcome
      - order is free; the words of one wordline are consecutive
    * - reject and program release together
      - order is free
+   * - reject with both reject credits in flight
+     - the offer waits for a credit, and the gather offers nothing to any
+       channel meanwhile
 
 Scan
 ----

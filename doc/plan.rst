@@ -184,8 +184,8 @@ and under rule 3 the chain limit of 31 never holds back a wordline 0.
 Deferral and ``dsc_freed``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition defers a descriptor when it lacks a slot, records or a reject
-credit, when the predecessor check fails, or while the channel is disabled.
+A partition defers a descriptor when it lacks a slot or records, when the
+predecessor check fails, or while the channel is disabled.
 It pulses ``dsc_freed`` when the answer to a deferred descriptor may have
 changed, which is when a slot, records, an entry or a reject credit frees, a
 program status arrives, or the configuration changes. The gather then clears
@@ -197,10 +197,21 @@ Rejects
 
 A hit whose bit-page is already set, whose cell mode differs from the
 slot's, or that names bit-page 3 of a TLC slot writes no record and changes
-no slot (DR-6). The partition sends a reject event with the bit-page and
-handle, and the top releases the handle with the reject code and counts it
-in ``CHn_REJECTS``. A partition may have two reject releases in flight
-(``REJECT_CREDITS``), and a reject that finds no credit is deferred.
+no slot (DR-6). So does a miss whose wordline is held in one of the
+partition's retention entries, which can only be a bit-page sent twice after
+its wordline has started to program (DR-18). The partition sends a reject
+event with the bit-page and handle, and the top releases the handle with the
+reject code and counts it in ``CHn_REJECTS``. A partition may have two
+reject releases in flight (``REJECT_CREDITS``). A reject that finds no
+credit holds its offer until a credit returns, because a deferred reject
+could be overtaken by a later page of its wordline (DR-18).
+
+The retention lookup compares the offered descriptor's own tag with every
+entry in the check stage, beside the predecessor lookup, and shares its
+16-bit block compare. It reaches the match stage as one register, so the
+one-cycle pairing loop is as long as before. A wordline's slot is freed at
+least four cycles after its entry is allocated, so a lookup one cycle ahead
+of the slot compare cannot miss a late duplicate.
 
 Failed programs
 ~~~~~~~~~~~~~~~
@@ -722,6 +733,16 @@ and each one is recorded with that reason. The one change since is
 four-state reset check found the flag unknown after reset at every level.
 With it synthesis maps the partition to 23,059 logic cells instead of
 22,908, and the outline stays as it is.
+
+Review finding DR-18 changed the partition RTL again. A descriptor that
+misses every slot but whose tag matches one of the partition's retention
+entries is now rejected, where it used to open a slot that could never
+complete. A reject that finds no credit now holds its offer until a credit
+returns, where it used to be deferred and could be overtaken. With both,
+synthesis maps the partition to 23,824 logic cells (3,371 um2 of logic
+against 3,307), which puts the starting utilization at about 52.4%. The
+outline stays as it is. DR-19 was decided without an RTL change, and its
+outcome is stated in the interface.
 
 The outline is fixed from the partition's measured area at the freeze. The
 partition's synthesized cells and macros cover 6,474 um2 (3,304 um2 of

@@ -95,6 +95,7 @@ module osp_chan
   logic                              pair_defer;
   logic [23:0]                       pred_tag;
   logic                              pred_held;
+  logic                              retained;
   logic                              record_write;
   logic [63:0]                       record_data;
   logic                              record_take;
@@ -289,6 +290,7 @@ module osp_chan
     .defer             (pair_defer),
     .pred_tag          (pred_tag),
     .pred_held         (pred_held),
+    .retained          (retained),
     .records_available (records_available),
     .record_pointer    (record_pointer),
     .record_write      (record_write),
@@ -461,7 +463,9 @@ module osp_chan
     .release_entry    (free_entry),
     .released         (released),
     .offer_pred_tag   (pred_tag),
+    .offer_wordline   (offer_data[25:18]),
     .offer_pred_held  (pred_held),
+    .offer_retained   (retained),
     .check_tag        (check_tag),
     .check_programmed (check_programmed),
     .check_busy       (check_busy),

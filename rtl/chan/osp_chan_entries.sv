@@ -50,9 +50,11 @@ module osp_chan_entries
   input  logic [ENTRY_BITS-1:0] release_entry,
   output logic                  released,
 
-  // predecessor lookups
+  // lookups for the offered descriptor and the sequencer
   input  logic [23:0]           offer_pred_tag,
+  input  logic [7:0]            offer_wordline,
   output logic                  offer_pred_held,
+  output logic                  offer_retained,
   input  logic [23:0]           check_tag,
   output logic                  check_programmed,
   output logic                  check_busy,
@@ -100,6 +102,7 @@ module osp_chan_entries
   logic [23:0]                        read_tag;
   logic [23:0]                        lookup_tag;
   logic [ENTRIES-1:0]                 lookup_match;
+  logic [ENTRIES-1:0]                 offer_block;
   logic [ENTRIES-1:0]                 later;
   logic [ENTRIES-1:0]                 flagged;
   logic [ENTRIES-1:0]                 event_one;
@@ -227,11 +230,14 @@ module osp_chan_entries
     end
   end
 
-  // pairing lookup, any entry in use
+  // pairing lookups, any entry in use, sharing the block compare
   always_comb begin
     offer_pred_held = 1'b0;
+    offer_retained = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
-      offer_pred_held = offer_pred_held | (!is_free[j] && tag[j] == offer_pred_tag);
+      offer_block[j] = !is_free[j] && tag[j][23:8] == offer_pred_tag[23:8];
+      offer_pred_held = offer_pred_held | (offer_block[j] && tag[j][7:0] == offer_pred_tag[7:0]);
+      offer_retained = offer_retained | (offer_block[j] && tag[j][7:0] == offer_wordline);
     end
   end
 

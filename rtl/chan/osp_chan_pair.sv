@@ -1,11 +1,12 @@
 // Pairing of offered descriptors into open-wordline slots.
 // In the cycle after an offer is registered we check the record count and
-// look for the predecessor among the retention entries. In the next cycle the
-// descriptor is matched against every slot tag, its predecessor is looked
-// for among the slots with the same comparators, and the hit, the pick of the
-// lowest free slot and the slot update close in that one cycle. A slot opened
-// in that cycle is forwarded into the record check of the descriptor behind
-// it, so the two stages take one descriptor per cycle.
+// look for the predecessor and the wordline itself among the retention
+// entries. In the next cycle the descriptor is matched against every slot
+// tag, its predecessor is looked for among the slots with the same
+// comparators, and the hit, the pick of the lowest free slot and the slot
+// update close in that one cycle. A slot opened in that cycle is forwarded
+// into the record check of the descriptor behind it, so the two stages take
+// one descriptor per cycle.
 module osp_chan_pair
   import osp_pkg::*;
 (
@@ -21,9 +22,10 @@ module osp_chan_pair
   output logic                              accept,
   output logic                              defer,
 
-  // predecessor held in a retention entry
+  // predecessor and own wordline held in a retention entry
   output logic [23:0]                       pred_tag,
   input  logic                              pred_held,
+  input  logic                              retained,
 
   // record pool
   input  logic [7:0]                        records_available,
@@ -74,6 +76,7 @@ module osp_chan_pair
   logic [49:0]      match_data;
   logic [3:0]       match_bitpage;
   logic             match_tlc_bitpage3;
+  logic             match_retained;
   logic             match_pred_ok;
   logic [7:0]       match_pred_wordline;
   logic             match_records_now;
@@ -97,7 +100,9 @@ module osp_chan_pair
   logic             can_open;
   logic             go;
   logic             rejecting;
+  logic             reject_now;
   logic             reject_accept;
+  logic             holding;
   logic             hit_write;
   logic             open;
 
@@ -138,6 +143,7 @@ module osp_chan_pair
       match_data <= offer_data;
       match_bitpage <= offer_bitpage;
       match_tlc_bitpage3 <= !offer_data[48] && offer_data[17:16] == 2'd3;
+      match_retained <= retained;
       match_pred_ok <= offer_wordline == 8'd0 || pred_held;
       match_pred_wordline <= pred_tag[7:0];
       match_records_now <= records_available >= {4'd0, offer_need};
@@ -174,19 +180,33 @@ module osp_chan_pair
     .any   (free_any)
   );
 
-  // decision
+  // A miss on a wordline that has left its slot for retention is a late
+  // duplicate, and is rejected rather than opening a slot that cannot
+  // complete. Both miss terms come from the check stage, off the loop.
   assign pred_ok = match_pred_ok || |pred_vector;
   assign records_ok = opened_last ? match_records_after : match_records_now;
   assign can_open = free_any && records_ok && pred_ok;
   assign go = match_valid && enable;
-  assign rejecting = hit ? hit_clash : (match_tlc_bitpage3 && can_open);
-  assign reject_accept = go && rejecting && credits != 2'd0;
+  assign rejecting = hit ? hit_clash : (match_retained || (match_tlc_bitpage3 && can_open));
+  assign reject_now = go && rejecting;
+  assign reject_accept = (reject_now || holding) && credits != 2'd0;
   assign hit_write = go && hit && !hit_clash;
-  assign open = go && !hit && can_open && !match_tlc_bitpage3;
+  assign open = go && !hit && can_open && !match_tlc_bitpage3 && !match_retained;
 
   assign accept = reject_accept || hit_write || open;
-  assign defer = match_valid && !accept;
-  assign busy = offer_valid || match_valid;
+  assign defer = match_valid && !reject_now && !hit_write && !open;
+  assign busy = offer_valid || match_valid || holding;
+
+  // A deferred reject could be overtaken by later pages of its wordline, so
+  // without a credit the reject holds its offer. The gather sends nothing
+  // else meanwhile, which keeps match_data in place.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holding <= 1'b0;
+    end else begin
+      holding <= (reject_now || holding) && credits == 2'd0;
+    end
+  end
 
   // record pool
   assign record_write = match_valid;

@@ -1,0 +1,355 @@
+Moshi-OSP integration notes
+===========================
+
+Moshi-OSP (``moshi_osp``) is the one-shot program sequencer of the
+four-channel SSD controller, delivered to the SoC top as one hard block. It
+contains four copies of the channel partition ``osp_chan`` (``u_chan0`` to
+``u_chan3``), which stand in a row along the south edge, each directly above
+its channel pins. A strip along the north edge holds the top's own logic and
+two SRAMs: the descriptor gather at the west end, the data-in distribution
+and the APB slave in the middle, and the retention scoreboard at the east
+end. The block is built on ASAP7 with RVT and LVT cells only, for 800 MHz at
+SS (0.63 V, 100 C). What the ports do is specified in Moshi-OSP interface,
+which we call the interface specification below.
+
+Outline and layers
+------------------
+
+===========  ======  =====================  ===========  ===============
+cell         copies  outline                signals      power
+===========  ======  =====================  ===========  ===============
+moshi_osp    1       402.624 x 205.470 um   M1 to M7     M8 and M9
+osp_chan     4       87.696 x 148.230 um    M1 to M6     straps on M6
+===========  ======  =====================  ===========  ===============
+
+The partitions are placed in R0. The channels beside and between them are
+10.368 um wide, the south channel under them is 10.8 um and holds the port
+buffers and pin registers, and the north strip is 46.44 um tall. Over a
+partition the top has only vertical M7, and its power grid takes M8 and M9
+everywhere, so the SoC should route no signal across the block. The LEF
+abstract gives the pins and obstructions.
+
+The block is meant to be placed in R0 with its south edge towards the flash
+subsystem hub. The kit allows no 90-degree turn, so the only other choices
+are MY, which reverses the order of the pin groups, and R180 or MX, which
+turn them away from the hub.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 x 0.4 um, on an M5 track. Within a group
+the signals come in the order listed, and each bus has its LSB at the west
+end. The channel pins lie straight below the matching pins of their
+partition, so each wire drops through the south channel without a turn. The
+x spans below are those of the signed-off layout, and the LEF is the
+reference for exact positions.
+
+.. table:: South edge, west to east
+
+   =========  ================================================  ====  ===============
+   group      signals                                           pins  x (um)
+   =========  ================================================  ====  ===============
+   ``desc_``  valid, ready, data[63:0]                          66    2.5 to 21.2
+   ``ch0_``   cmd_valid, cmd_ready, cmd[47:0], dat_valid,       102   22.7 to 85.7
+              dat_ready, dat[31:0], dat_last, sts_valid,
+              sts[15:0]
+   ``ch1_``   as ``ch0_``                                       102   120.7 to 183.8
+   ``din_``   din_valid, din_ready, din_data[127:0],            167   185.3 to 217.2
+              din_chan[1:0], din_last, din_req_valid,
+              din_req_ready, din_req[31:0]
+   ``ch2_``   as ``ch0_``                                       102   218.8 to 281.8
+   ``ch3_``   as ``ch0_``                                       102   316.9 to 379.9
+   ``rel_``   valid, ready, data[31:0]                          34    381.2 to 400.2
+   =========  ================================================  ====  ===============
+
+.. table:: North edge, west to east
+
+   ==========  =============================================  ====  ===============
+   group       signals                                        pins  x (um)
+   ==========  =============================================  ====  ===============
+   scan in     scan_in[20:0]                                  21    20.1 to 76.7
+   test        scan_en, test_mode                             2     79.5, 82.4
+   clock       rst_n, clk                                     2     85.2, 88.0
+   APB         pclk, presetn, apb_psel, apb_penable,          81    90.9 to 323.1
+               apb_pwrite, apb_paddr[11:0],
+               apb_pwdata[31:0], apb_prdata[31:0],
+               apb_pready, apb_pslverr
+   scan out    scan_out[20:0]                                 21    325.9 to 382.6
+   ==========  =============================================  ====  ===============
+
+That makes 675 pins on the south edge and 129 on the north edge. The pin
+table in the hand-off is the output of the pin-order script that the
+floorplan uses, so it matches the layout.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Each is a set of 23
+vertical M9 straps, 1.6 um wide on a 17.28 um pitch, running the height of
+the core (203.3 um), with each ``VSS`` strap 3.2 um west of a ``VDD``
+strap. Below them M8 carries the supply across the block, M7 straps join
+the partitions' M6 pins, and M5 and M6 straps feed the top's rows. The SoC grid must connect to every M9 strap of both rails,
+because the block's drop was analysed with all 23 fed as ideal sources.
+
+The requirements allow a static drop of 3% per rail, and the drops of
+stacked grids add. We therefore share the 3% out inside the block: 2.0% for
+the top grid from the M9 pins down to the partition pins and the top's
+cells, and 1.0% for the partition grid below its M6 pins. The block's 3%
+begins at its M9 pins. The drop of the SoC grid down to those pins is not
+part of it and stays the SoC's share. The measured drops are listed
+with their runs under Figures, and both levels are well inside their parts.
+
+The SRAMs are taken at 1.5 mW for each 256x64 and 1.0 mW for each 128x64.
+
+Clocks
+------
+
+=========  ==============  =============  ==========================================
+clock      functional      scan shift     domain
+=========  ==============  =============  ==========================================
+``clk``    800 MHz         100 MHz        everything except the APB slave
+``pclk``   100 MHz         100 MHz        APB slave and configuration registers
+=========  ==============  =============  ==========================================
+
+The two clocks are asynchronous, and the SoC need not relate them. Every
+crossing goes through a two-stage synchronizer or a synchronized request
+and acknowledge, and is bounded by a ``set_max_delay`` of 1.25 ns with no
+hold check. Both clocks carry 38 ps of setup and 8 ps of hold uncertainty,
+and cell and net delays carry 5% OCV. The ``clk`` period comes from the
+NAND bus (3,200 MT/s at four bytes a cycle), and a slower ``clk`` loses
+channel bandwidth.
+
+The Liberty model of the block is written from the routed block with its
+clock trees propagated, one corner per session, in the same way as the
+partition's model that the top was timed with. The insertion delay of
+``clk`` and ``pclk`` to the registers is therefore inside the model, as
+its minimum and maximum clock tree path. The SoC must take the clock
+latency from the model of the corner that it times, and balance its
+clock at the flops that talk to the block against it. The mean arrival
+that sign-off measured is under Figures, only as a guide.
+
+Resets
+------
+
+===========  ========  ==============================================================
+reset        domain    what it does alone
+===========  ========  ==============================================================
+``rst_n``    ``clk``   drops all work in flight (queued descriptors, slots, staged
+                       data, retention entries) with no release. The buffer
+                       manager and the four FICs must be reset with it.
+``presetn``  ``pclk``  resets the APB registers only. Traffic goes on unchanged
+                       and the channels keep their loaded configuration.
+===========  ========  ==============================================================
+
+Both resets are active low, asynchronous at the pins, and pass through a
+two-flop synchronizer of their own domain. Every register has a synchronous
+reset because the ASAP7 scan flops have no asynchronous pin, so the clock
+must run while a reset is held. At power-up the testbench holds both resets
+from the start with both clocks running and releases ``rst_n`` first, and
+the interface specification sets no order. A ``CHn_CFG`` write should wait
+until both domains are out of reset, because ``rst_n`` drops a
+configuration write in flight. The cycles in which each domain is in
+reset, what its ports show meanwhile and the first access after it are
+given in the interface specification, section Resets.
+
+In scan shift (``test_mode`` at 1) both synchronizers are bypassed, and the
+tester drives each reset in step with its clock.
+
+Port budgets
+------------
+
+The budgets are external delays, counted from the mean clock arrival at the
+block's registers. A ``clk`` cycle leaves 1,212 ps after setup uncertainty,
+and the block takes what the outside does not.
+
+===================================  ===========  =========  ===============
+ports                                direction    outside    block
+===================================  ===========  =========  ===============
+``desc_``                            in and out   680 ps     532 ps
+``din_`` (data and requests)         in and out   625 ps     587 ps
+``rel_``                             in and out   625 ps     587 ps
+``chN_`` command and data            out          440 ps     772 ps
+``chN_`` ready and status            in           440 ps     772 ps
+``apb_`` on ``pclk``                 in and out   4.0 ns     5,962 ps
+test pins, both resets (shift)       in and out   500 ps     9,462 ps
+===================================  ===========  =========  ===============
+
+For an input, the SoC's part covers its flop's clock to output and its
+wire, so ``desc_data`` must arrive at the pin at most 680 ps after the
+clock edge at the block's registers. For an output, it covers the wire from the
+pin and the setup of the capturing flop. Any skew between the SoC's flops
+and the block's registers comes out of the SoC's part, which is why the
+latency in the model matters.
+
+Hold is checked with no external delay, so the block holds its inputs and
+outputs correctly against a zero-delay path, and the SoC fixes hold on its
+side of each output. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving
+every input and 4 fF on every output, and a larger load needs a buffer near
+the pin. Every port is registered next to its pin, and no path runs from
+an input to an output without a register.
+
+Scan
+----
+
+The block is full scan with clock gating, in 21 chains. ``scan_in[4N+3:4N]``
+and ``scan_out[4N+3:4N]`` are the four chains of partition N, bits 19 to 16
+are the top's four ``clk`` chains, and bit 20 is its ``pclk`` chain. No
+chain mixes clocks or ends on the first stage of a synchronizer. The ASAP7
+scan flop has only an inverted output, so some chains invert, and the flow
+lists each chain's length and polarity in its scan report. The lengths are
+under Figures.
+
+Both ``scan_en`` and ``test_mode`` must be 0 in functional use. For shift
+both are 1 and both clocks run at 100 MHz. ``scan_en`` opens every clock
+gate through its test enable, and ``test_mode`` takes the reset
+synchronizers out of the reset path. We checked the shift of every chain
+in a simulation of the final netlist, with every other input unknown.
+Capture with ``test_mode`` at 1 is not timed as a separate mode, and no
+test patterns are delivered.
+
+SRAM macros
+-----------
+
+The block holds 22 SRAMs of the kit's two types, and the SoC must supply
+their layout.
+
+=====================  =========================================  =====  ============
+cell                   instances                                  count  size (um)
+=====================  =========================================  =====  ============
+``fakeram_256x64``     ``u_gather.u_sram.u_macro`` at the top,    17     16.72 x 42.0
+                       ``u_data.u_stage.g_bank[0..3].u_sram``
+                       ``.u_macro`` in each partition
+``fakeram7_128x64``    ``u_scoreboard.u_sram.u_macro`` at the     5      16.72 x 21.6
+                       top, ``u_records.u_sram.u_macro`` in each
+                       partition
+=====================  =========================================  =====  ============
+
+That is one of each type at the top and four 256x64 plus one 128x64 in
+each partition, 4 x (4 + 1) + 2 = 22. The kit has no layout for them, so
+the GDS contains each as an empty cell under its name, at its place and
+orientation, and the SoC's macro layouts must be merged in before DRC
+and LVS. A replacement must match the kit's LEF in size and pins, and meet
+the timing and power that we assumed (see Estimates and Power).
+
+Firmware bound
+--------------
+
+The block keeps descriptors in finite storage, so the FTL firmware must keep
+the bound given in the interface specification, section The FTL's bound.
+For each channel:
+
+#. At most ``SLOTS`` wordlines (40 in this build) are partly sent.
+#. Every bit-page of a wordline is sent before any bit-page of the next
+   wordline of the same block.
+#. At most 31 blocks are open, from the first descriptor of a block until
+   the release of its last wordline.
+#. Every open block is continued and closed with a wordline that carries
+   the ``last`` flag.
+#. A block starts at wordline 0, and its wordlines follow in ascending
+   order with no gap.
+
+Traffic that breaks the bound can stall ``desc_`` without losing an
+accepted descriptor, and the stall shows in ``CHn_STATUS`` bit 14. A stall
+from partly sent wordlines ends when they are completed, but one from
+breaking rule 2 or 3 can last until ``rst_n``. A duplicate handle, a
+bit-page sent again after its wordline has started to program, and a first
+bit-page with the wrong cell mode are FTL faults, and the same section
+gives their outcome.
+
+Estimates
+---------
+
+Some figures rest on models that are not exact, and we mark them as
+estimates:
+
+- The kit's SRAMs have a typical view only. Timing adds 10% to their clock
+  to output, setup and hold at every corner (240, 55 and 55 ps from 218,
+  50 and 50 ps), and every path that starts or ends at an SRAM is an
+  estimate.
+- The kit has one set of RC rules. The slow and fast corners share their
+  parasitics, and the SPEF is the same at every corner.
+- The activity comes from the workload run on the final netlist without
+  cell delays, which leaves glitch power out. The SRAM power is only the
+  figure assumed above. Power and IR drop are therefore estimates too.
+- The top is timed with the partitions as their Liberty models. A flat run
+  of both levels' netlists with sign-off parasitics (F1) passed in both
+  modes at SS, TT and FF.
+
+Hand-off
+--------
+
+``make handoff`` builds the files below into ``build/handoff/`` from the
+final databases of the sign-off build and the committed files. Its
+manifest gives each file's size, SHA-256, the commit and the sign-off run
+that it comes from.
+
+=============  ==============================================================
+view           content
+=============  ==============================================================
+GDS            ``moshi_osp`` merged with the four partitions and the kit's
+               cells, SRAMs empty, and the partition's GDS alone
+netlists       final netlists of ``moshi_osp`` (with scan) and ``osp_chan``,
+               and the synthesized netlists that equivalence was proven on
+LEF            abstracts of ``moshi_osp`` and ``osp_chan``
+Liberty        ``moshi_osp`` at SS, TT and FF, and ``osp_chan`` at the same
+               corners
+SPEF           parasitics of both levels
+SDC            the block's constraints for ``func`` and ``shift``
+Vt report      cells by threshold voltage in every netlist and GDS (no SLVT)
+library lists  the SLVT-free Liberty, LEF and cell lists of the library set-up
+pin table      the pin-order script's output, by edge and order
+MANIFEST       the list above with sizes, checksums, commit and runs
+=============  ==============================================================
+
+To rebuild from a clean checkout, ``make all`` builds both levels from
+synthesis to GDS with their floorplan checks, ``make signoff`` rebuilds
+them and runs the sign-off of each level and the project's own checks, and
+``make handoff`` then writes the views. The flow needs the ASAP7 platform
+under ``$FLOW_HOME``, the ``signoff`` command, and the tools that the
+``tools`` folder lists.
+
+Known limits
+------------
+
+- The sign-off state of each level is given in the README's status, and
+  open items stand in the sign-off pending list.
+- The protocol models found two FTL faults that can stall a channel, a
+  duplicate bit-page that arrives before the genuine one and a first
+  bit-page of the wrong cell mode (rows DR-18 and DR-19). For their state,
+  see the review table in Moshi-OSP design review.
+- The top's setup margin at SS in the functional mode is the smallest of
+  the block. Paths that touch an SRAM rest on the estimate above, and the
+  current figure is under Figures.
+- The DRC deck ran on a sample of each die's windows. ASAP7 has no LVS
+  deck, so LVS traced metal and vias to the cells' pins without extracting
+  devices.
+- Nothing was analysed inside an SoC. There is no SoC-level timing, IR
+  drop, or DRC with real SRAM layouts.
+
+Figures
+-------
+
+These figures change with the layout, and each names the run that measured
+it. The scan lengths come from the scan shift check of the ``make signoff``
+run that made S17 and S18, on the layout that S19 signed off.
+
+===========================================  =====================================  ========
+figure                                       value                                  run
+===========================================  =====================================  ========
+``clk`` setup slack at SS, top (by views)    +11.6 ps                               S19
+hold slack at FF, top                        +10.9 ps                               S19
+``clk`` setup slack at SS, partition         +153.7 ps                              S17
+hold slack at FF, partition                  +11.1 ps                               S17
+flat timing, ``func``                        setup +30.5 ps at SS, hold +10.9 ps    F1
+                                             at FF
+static IR drop, top                          0.71% ``VDD``, 0.67% ``VSS``           S19
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S17
+power with the workload's activity           101.3 mW block, 22.2 mW partition      S19, S17
+mean ``clk`` arrival, top registers          474 ps SS, 346 ps TT, 272 ps FF        S19
+mean ``pclk`` arrival, top registers         193 ps SS                              S19
+mean ``clk`` arrival, partition registers    262 ps SS                              S17
+scan chains of each partition                1,274, 1,273, 1,273 and 1,273 flops    S17, S18
+scan chains of the top                       831, 830, 830 and 830 (``clk``),       S17, S18
+                                             560 (``pclk``)
+cells, partition and top's own               23,059 and 17,186                      S17, S19
+===========================================  =====================================  ========
