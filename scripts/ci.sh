@@ -29,8 +29,9 @@ signoff_step() {
   step "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
 }
 
-signoff_step top-function signoff/moshi_osp.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
-signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench -j 6 --out build/ci/signoff_partition
+# Coverage joins the function checks from RTL freeze on.
+signoff_step top-function signoff/moshi_osp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
+signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_partition
 step partition-flow make ci-flow
 step floorplan-check-refuses make test-floorplan-check
 step scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-check reset-check-rtl \
