@@ -528,6 +528,65 @@ and a write about 1,150 ps for the logic before it. The pairing loop is the
 critical path of the partition without SLVT. At about 0.7 ns plus 5% OCV
 and setup it leaves about 400 ps (estimate).
 
+Margins for estimated timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is signed off against two models that sign-off cannot check, the
+SRAMs' typical-only views and the partition's timing views. We keep a setup
+margin at SS for each, on top of the 38 ps of uncertainty and the 5% OCV,
+and read the top's slack reports against it.
+
+The SDC derates the SRAM views by 10%, so an SRAM is timed at 240 ps from
+clock to output and 55 ps of setup. The kit's own cells are 1.45 to 1.48
+times slower at SS than at TT. A DFFHQNx1 goes from 64.7 to 95.8 ps clock
+to output and a BUFx4 from 41.1 to 59.4 ps, both at 20 ps input slew. An
+SRAM that slows down the same way takes 323 ps and needs 74 ps of setup at
+SS (estimate). A path launched by an SRAM can therefore be 83 ps slower
+than its report, and a path captured at an SRAM 19 ps.
+
+Between two top registers the views and flat timing agree within 1 ps
+(F2). Across the partition boundary and at the ports they do not, because
+the port budgets count from the mean clock arrival, and flat timing takes
+that reference from a partition register reached through both trees. In F2
+the output budgets start from a register clocked at 411 ps flat, against
+508 ps with the views. Flat timing read the output ports 74 to 84 ps worse
+than the views in F1 and F2, the ``din_valid`` input 19 ps better, and the
+partition outputs into the scoreboard 9.5 ps better. The sign of the
+smaller differences follows the top's clock tree, so we keep their size in
+both directions.
+
+.. list-table:: Setup margin at SS, read against the partition's views
+   :header-rows: 1
+
+   * - path
+     - reason
+     - margin
+   * - launched by an SRAM
+     - clock to output at SS beyond the derated typical view
+     - 85 ps
+   * - captured at an SRAM
+     - setup at SS beyond the derated typical view
+     - 20 ps
+   * - ends at an output port
+     - flat timing reads it up to 84 ps worse
+     - 85 ps
+   * - starts at an input port or a partition, or ends in a partition
+     - flat timing reads it up to 19 ps apart
+     - 20 ps
+   * - between two top registers
+     - views and flat timing agree
+     - none
+
+Where a path fits two rows, the margins add. A path that touches an SRAM
+thus needs 85 ps of slack when it starts at the SRAM and 20 ps when it
+ends there. Any other path needs 20 ps, or 85 ps at an output port, unless
+both its ends are top registers.
+
+Hold showed the same worst figures flat as with the views in F1 and F2, at
+FF. Hold inside a block can still read 4 to 6 ps worse flat than alone, so
+every hold path keeps 6 ps at FF, which the flow's hold margins of 10 and
+12 ps already give.
+
 Retention path
 ~~~~~~~~~~~~~~
 
@@ -677,6 +736,12 @@ The pin order on the south edge is written by the project: ``desc_``,
 east, each group LSB west. APB, clock, reset, scan and test pins are on the
 north edge.
 
+The descriptor pin register is held in the south channel over the
+``desc_`` pins, in a region that placement builds from the pins' span. Left
+free, the placer put it in the strip beside the gather, 140 um from its
+pins, and the wire north then sat inside the 532 ps input budget instead of
+in the register stage that follows.
+
 The top is about 79,980 um2. The four partitions take 50,570 um2, and the
 top's own cells (about 2,070 um2, estimate) and SRAMs (1,060 um2) fill
 about a tenth of the rest. The strip height is set by the SRAM, not by
@@ -743,6 +808,15 @@ synthesis maps the partition to 23,824 logic cells (3,371 um2 of logic
 against 3,307), which puts the starting utilization at about 52.4%. The
 outline stays as it is. DR-19 was decided without an RTL change, and its
 outcome is stated in the interface.
+
+Two later changes in the top come from the setup report of S19, where the
+data-in pin registers had 11.6 ps against the 20 ps margin of their input.
+The beat registers of ``osp_din_dist`` now load in every cycle and
+``pin_valid`` qualifies them, where ``din_valid`` used to be their load
+enable. The scoreboard's write registers are clocked through a gate that
+the write event opens, where the decoded event used to be a load enable of
+70 flops. Neither change moves a transfer at any port by a cycle. The top
+now synthesizes to 16,887 cells instead of 17,218.
 
 The outline is fixed from the partition's measured area at the freeze. The
 partition's synthesized cells and macros cover 6,474 um2 (3,304 um2 of

@@ -6,8 +6,8 @@ the worse of SS and FF for hold, in ps, from the flow's own extraction
 unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
-top), ``r05_mutants`` (S13) and ``r06_frozen_signoff`` (the runs at RTL
-freeze, S14 onwards). Excerpts of the sign-off reports are in
+top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
+freeze, S14 to S19) and ``r07_top_margins`` (T6, T7, S20, S21, F2). Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -283,6 +283,57 @@ freeze, S14 onwards). Excerpts of the sign-off reports are in
      - 0
      - 0 judged
      - 82,727 die
+   * - T6
+     - ``moshi_osp``
+     - B8 views, data-in pin registers without enable, gated scoreboard
+       writes
+     - GDS, ECO found nothing
+     - +1.8 (test pins only)
+     - 0
+     - +10.7
+     - 0
+     - 0 router
+     - 57,113
+   * - S20
+     - ``moshi_osp``
+     - T6 (sign-off, slack)
+     - sign-off, partial
+     - +45.7
+     - 0
+     - +11.1
+     -
+     -
+     -
+   * - T7
+     - ``moshi_osp``
+     - T6 with the descriptor pin register held over its pins
+     - GDS, after ECO
+     - -9.4 (test pins only)
+     - -9.4
+     - +11.1
+     - 0
+     - 0 router
+     - 57,335
+   * - S21
+     - ``moshi_osp``
+     - T7 (sign-off, slack, clocks, electrical, equiv, rtl, design, bench)
+     - sign-off, partial
+     - +97.9
+     - 0
+     - +11.0
+     -
+     -
+     -
+   * - F2
+     - both, flat
+     - S17 and S21 parasitics
+     - flat timing
+     - +93.3
+     - 0
+     - +11.0
+     -
+     -
+     -
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold

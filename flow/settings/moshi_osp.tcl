@@ -63,6 +63,16 @@ set place(density) 0.55
 set place(clock_wire_layer) M5
 set place(setup_margin) 0
 
+# Pin registers held in the south channel over their own pins, each group
+# as {register pattern, port pattern}. The descriptor register feeds the
+# gather through a plain register stage, so the long wire north belongs
+# after it rather than inside the 532 ps budget from the pin.
+set place(pin_registers) {
+  {u_desc_port.* desc_*}
+}
+set place(pin_register_reach) 2.16
+set place(pin_register_fill) 0.4
+
 # clock tree
 # The SRAMs come off the clock before the tree is built. Afterwards each gets
 # a buffer of its own (sram_buffer) beside the leaf of the nearest register.

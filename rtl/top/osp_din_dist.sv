@@ -47,12 +47,13 @@ module osp_din_dist (
     end
   end
 
+  // The beat registers load in every cycle and pin_valid qualifies them. An
+  // enable from din_valid would fan out to 131 flops behind the 625 ps input
+  // budget, which left the port path the slowest of the top.
   always_ff @(posedge clk) begin
-    if (din_valid) begin
-      pin_data <= din_data;
-      pin_channel <= din_chan;
-      pin_last <= din_last;
-    end
+    pin_data <= din_data;
+    pin_channel <= din_chan;
+    pin_last <= din_last;
   end
 
   // strip registers

@@ -153,12 +153,22 @@ module osp_scoreboard
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_arrive[n]) begin
-        write_entry[n] <= ret_entry[n];
-        write_qlc[n] <= ret_kind[n] == RET_WRITE_QLC;
-        write_data[n] <= ret_data[n];
-      end
+    // The write registers sit behind a clock gate. As a load enable, the kind
+    // decoded from the partition's output had to reach 70 flops through a
+    // buffer tree, and that tree was the slowest part of the path.
+    logic write_clk;
+
+    osp_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_arrive[n]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_entry[n] <= ret_entry[n];
+      write_qlc[n] <= ret_kind[n] == RET_WRITE_QLC;
+      write_data[n] <= ret_data[n];
     end
   end
 
