@@ -18,7 +18,7 @@ include tools/tools.mk
 # The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
-.PHONY: all help ci signoff ci-flow test-floorplan-check views-osp_chan \
+.PHONY: all help ci signoff ci-flow test-floorplan-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
     picture-$(level) placed-picture-$(level) check-$(level))
@@ -36,6 +36,10 @@ help:
 	@echo "final-LEVEL             fill, ECO, final.odb, .def, .v, .gds and .png"
 	@echo "eco-LEVEL               the ECO stage again, on sign-off's parasitics if newer"
 	@echo "views-osp_chan          partition abstract and timing views for the top"
+	@echo "handoff                 GDS, netlists, LEF, Liberty, SPEF, SDC and reports in build/handoff"
+	@echo "check-handoff           the top's timing model against sign-off, and the LEF pins"
+	@echo "test-handoff-pins       the LEF pin check refusing an abstract with two pins swapped"
+	@echo "test-handoff-timing     the model's timing check refusing a port 20 ps late"
 	@echo "picture-LEVEL           layout picture of the final level"
 	@echo "placed-picture-LEVEL    layout picture of the placed level"
 	@echo "check-LEVEL             floorplan and scan targets of the placed level"
@@ -100,14 +104,24 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/12_eco.odb
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream_gds.py $(LAYOUT_COMMON) $(GDS_INPUTS_$(1))
+# The GDS and the picture follow the content of their inputs as well, so a
+# fresh checkout beside a finished build streams and draws nothing again.
+$(BUILD)/$(1)/final_gds.md5: $(BUILD)/$(1)/final.def flow/stream_gds.py $(LAYOUT_COMMON) \
+    $(GDS_INPUTS_$(1)) content_stamp_check
+	$$(call content_stamp,echo '$$(KLAYOUT) $(KIT_LYT) $$(CELL_GDS) $(GDS_ALLOW_EMPTY)'; \
+	  md5sum $(BUILD)/$(1)/final.def flow/stream_gds.py $(LAYOUT_COMMON) $(GDS_INPUTS_$(1)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_gds.md5
 	$$(KLAYOUT) -zz -rd def=$(BUILD)/$(1)/final.def -rd lyt=$(KIT_LYT) \
 	  -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(GDS_LEFS_$(1)))" \
 	  -rd cells="$$(abspath $$(CELL_GDS) $(GDS_CELLS_$(1)))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd out=$(BUILD)/$(1)/final.gds -r flow/stream_gds.py > $(BUILD)/$(1)/final_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
 
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl $(LEVEL_INPUTS_$(1))
+$(BUILD)/$(1)/final_png.md5: $(BUILD)/$(1)/final.def flow/picture.tcl $(LEVEL_INPUTS_$(1)) content_stamp_check
+	$$(call content_stamp,md5sum $(BUILD)/$(1)/final.def flow/picture.tcl $(LEVEL_INPUTS_$(1)))
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_png.md5
 	LEVEL=$(1) STAGE=final QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init \
 	  flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
@@ -172,6 +186,95 @@ $(PARTITION_VIEWS)/osp_chan_%.lib: $(BUILD)/osp_chan/views.md5
 $(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS)/osp_chan_ss.lib ;
 
 build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
+
+# Hand-off for chip integration
+# Views of the top are written from its final database with the parasitics
+# of the sign-off run that judged it, each corner in a session of its own,
+# and the boundary SDC for each mode and corner from the block's own
+# constraints. build/handoff/ is then laid out afresh with its manifest.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECK := $(BUILD)/handoff_check
+TOP_VIEWS := $(BUILD)/moshi_osp/views
+TOP_PARASITICS := $(BUILD)/signoff/moshi_osp/parasitics/SS.spef
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_RUNS := moshi_osp=S19 osp_chan=S17
+TOP_VIEW_FILES := $(TOP_VIEWS)/moshi_osp.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/moshi_osp_$(corner).lib $(TOP_VIEWS)/moshi_osp_$(corner).arrival)
+BOUNDARY_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(TOP_VIEWS)/moshi_osp_$(mode)_$(corner).boundary.sdc))
+HANDOFF_INPUTS = $(shell python3 scripts/handoff.py --build $(BUILD) --inputs)
+HANDOFF_CHECK_CORNERS := ss ff
+
+$(BUILD)/moshi_osp/views.md5: $(BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) flow/top_views.tcl \
+    $(LAYOUT_COMMON) $(LEVEL_INPUTS_moshi_osp) content_stamp_check
+	$(call content_stamp,echo '$(LAYOUT_RUN) final'; \
+	  md5sum flow/top_views.tcl $(BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) $(LAYOUT_COMMON) $(LEVEL_INPUTS_moshi_osp))
+
+$(TOP_VIEWS)/moshi_osp_%.lib: $(BUILD)/moshi_osp/views.md5
+	@mkdir -p $(TOP_VIEWS)
+	LEVEL=moshi_osp CORNER=$* STAGE=final PARASITICS=$(TOP_PARASITICS) $(LAYOUT_RUN) flow/top_views.tcl \
+	  > $(TOP_VIEWS)/views_$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/moshi_osp_%.arrival: $(TOP_VIEWS)/moshi_osp_%.lib ;
+$(TOP_VIEWS)/moshi_osp.lef: $(TOP_VIEWS)/moshi_osp_ss.lib ;
+
+$(TOP_VIEWS)/boundary.md5: $(TOP_VIEW_FILES) $(BUILD)/moshi_osp/final.v flow/boundary_sdc.tcl \
+    flow/boundary_wrapper.tcl constraints/moshi_osp.sdc build/lib/library.mk content_stamp_check
+	$(call content_stamp,echo '$(LAYOUT_RUN)'; md5sum $(TOP_VIEW_FILES) $(BUILD)/moshi_osp/final.v \
+	  flow/boundary_sdc.tcl flow/boundary_wrapper.tcl constraints/moshi_osp.sdc build/lib/library.mk)
+
+$(BOUNDARY_SDC) $(TOP_VIEWS)/moshi_osp_boundary.v &: $(TOP_VIEWS)/boundary.md5
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "boundary SDC $$mode $$corner"; \
+	    LEVEL=moshi_osp OSP_MODE=$$mode CORNER=$$corner $(LAYOUT_RUN) flow/boundary_sdc.tcl \
+	      > $(TOP_VIEWS)/boundary_$${mode}_$$corner.log 2>&1 \
+	      || { tail -30 $(TOP_VIEWS)/boundary_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+$(BUILD)/handoff.md5: $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py content_stamp_check
+	$(call content_stamp,echo '$(HANDOFF_RUNS)'; git rev-parse HEAD; \
+	  git status --porcelain | grep -q . && echo modified; \
+	  md5sum $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py)
+
+$(HANDOFF)/MANIFEST.txt: $(BUILD)/handoff.md5
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS))
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	@head -5 $(HANDOFF)/MANIFEST.txt
+
+# Checks of the hand-off: the top's timing model in its wrapper under the
+# boundary SDC against the sign-off run's port slack at SS and FF, and each
+# LEF abstract against its netlist, DEF and the pin order. Every step runs
+# even after a failure, and the target fails after the last one.
+check-handoff: $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  LEVEL=moshi_osp CORNER=$$corner HANDOFF=$(HANDOFF) OUT=$(HANDOFF_CHECK)/model_ports_$$corner.tsv \
+	    $(LAYOUT_RUN) scripts/model_port_slack.tcl > $(HANDOFF_CHECK)/model_ports_$$corner.log 2>&1 \
+	    || { grep "model port slack" $(HANDOFF_CHECK)/model_ports_$$corner.log || tail -20 $(HANDOFF_CHECK)/model_ports_$$corner.log; failed=1; }; \
+	done; \
+	python3 scripts/handoff_timing.py --out $(HANDOFF_CHECK)/model_timing.txt \
+	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/model_ports_$(corner).tsv \
+	    $(BUILD)/signoff/moshi_osp/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level LEF=$(HANDOFF)/lef/$$level.lef NETLIST=$(HANDOFF)/netlist/$$level.v DEF=$(BUILD)/$$level/final.def \
+	    TABLE=$(HANDOFF_CHECK)/pins_$$level.txt $(OPENROAD) -exit -no_init scripts/lef_pin_check.tcl \
+	    > $(HANDOFF_CHECK)/lef_pins_$$level.log 2>&1 || failed=1; \
+	  grep "^lef pin check" $(HANDOFF_CHECK)/lef_pins_$$level.log || { tail -20 $(HANDOFF_CHECK)/lef_pins_$$level.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The LEF pin check must refuse the top's abstract with two pins swapped,
+# and the timing comparison a port table with one group 20 ps late.
+test-handoff-pins: $(HANDOFF)/MANIFEST.txt
+	OPENROAD=$(OPENROAD) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK)/tests tests/cases/lef_pin_swap.sh
+
+test-handoff-timing:
+	HANDOFF_CHECK=$(HANDOFF_CHECK) tests/cases/handoff_timing_shift.sh
 
 # CI: the partition through global placement and scan stitch, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal

@@ -7,7 +7,9 @@ unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
 top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
-freeze, S14 to S19) and ``r07_top_margins`` (T6, T7, S20, S21, F2). Excerpts of the sign-off reports are in
+freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2) and
+``r08_handoff_views`` (the hand-off, H1). Excerpts of the sign-off reports
+are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -334,6 +336,16 @@ freeze, S14 to S19) and ``r07_top_margins`` (T6, T7, S20, S21, F2). Excerpts of 
      -
      -
      -
+   * - H1
+     - ``moshi_osp``
+     - T5, timing model with the parasitics of S19
+     - hand-off views, model within 5.3 ps of S19 at every port group
+     - +11.3 (model, ``din`` inputs)
+     - 0
+     - +12.2 (model, APB inputs at FF)
+     -
+     -
+     - 82,727 die
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
