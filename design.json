@@ -78,7 +78,8 @@
       "+test=rejects",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slots"
+      "+test=slots",
+      "+test=faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -200,8 +200,8 @@ that covers it exists and passes.
        stage beside the predecessor lookup, off the pairing loop. The
        outcome of the fault is stated in the interface.
      - model ``msg-faults``, ``msg-faults-fixed``; bench run ``faults``
-       (not yet written)
-     - open
+       (parts 2 and 3, on every channel)
+     - closed
    * - DR-19
      - A bit-page with the wrong cell mode that reaches an empty slot first
        sets the slot's mode, so the correct pages are rejected and the slot
@@ -212,8 +212,9 @@ that covers it exists and passes.
        per-channel mode would drop mixed traffic, a per-block mode would
        need a table of every block, and the first page of a block has
        nothing earlier to be checked against.
-     - model ``msg-mode-mismatch``; bench run ``faults``
-     - open
+     - model ``msg-mode-mismatch``; bench run ``faults`` (part 1, on
+       every channel)
+     - closed, outcome stated
    * - DR-20
      - The record SRAM is single-ported, but the plan lets the pairing loop
        write a record in the same cycle as the sequencer reads one.

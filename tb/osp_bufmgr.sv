@@ -109,11 +109,10 @@ module osp_bufmgr
   endfunction
 
   function automatic void drive_beat(int ch);
-    chunk_t       c = pend[ch][0];
-    logic [127:0] beat;
-    for (int j = 0; j < 4; j++) beat[32 * j +: 32] = page_word(c.handle, c.chunk * 256 + beat_no[ch] * 4 + j);
+    chunk_t c = pend[ch][0];
+    int     w = c.chunk * 256 + beat_no[ch] * 4;
     din_valid_q <= 1;
-    din_data_q <= beat;
+    din_data_q <= {page_word(c.handle, w + 3), page_word(c.handle, w + 2), page_word(c.handle, w + 1), page_word(c.handle, w)};
     din_chan_q <= ch;
     din_last_q <= beat_no[ch] == CHUNK_BEATS - 1;
   endfunction

@@ -87,6 +87,7 @@ module osp_fic
     early_page = 0;
     sts_q.delete();
     wrong_q.delete();
+    stray_status[CH].delete();
     sts_real = 0;
     pause = 0;
     cmd_pending = 0;
@@ -355,7 +356,10 @@ module osp_fic
         if (knob.spaced_status) last_sts_cyc = cyc;
       end else begin
         logic [15:0] s;
-        if (wrong_ready(s) || (knob.spurious[CH] && chance(2) && spurious(s))) begin
+        if (stray_status[CH].size() > 0) begin
+          sts_valid_q <= 1;
+          sts_q_word <= stray_status[CH].pop_front();
+        end else if (wrong_ready(s) || (knob.spurious[CH] && chance(2) && spurious(s))) begin
           sts_valid_q <= 1;
           sts_q_word <= s;
         end else begin

@@ -71,6 +71,7 @@ package osp_ref_pkg;
     bit wrong_status;
     int dat_pauses;
     int dat_pause_cycles;
+    bit reject_hold;
   } knobs_t;
 
   // A word that reached din_ this many cycles ago counts as staged, so ch_dat
@@ -102,6 +103,10 @@ package osp_ref_pkg;
   int     page_handle [4][$];
   longint page_first [4][$];
   longint page_last [4][$];
+
+  // statuses for die-planes with nothing in flight, sent by the FIC when its
+  // status port is free
+  logic [15:0] stray_status [4][$];
 
   // failures to inject, by wordline key
   bit     inject_prog_fail [int];
@@ -213,6 +218,7 @@ package osp_ref_pkg;
     longint    due_cyc;
     longint    eligible_cyc;
     int        released;
+    int        behind;
 
     function new(desc_t d);
       key = desc_key(d);
@@ -237,6 +243,7 @@ package osp_ref_pkg;
       due_cyc = 0;
       eligible_cyc = 0;
       released = 0;
+      behind = 0;
     endfunction
   endclass
 
@@ -265,6 +272,8 @@ package osp_ref_pkg;
     block_rec  blocks [int];
     handle_rec held [int];
     int        reject_q [4][$];
+    int        reject_released [4];
+    int        hold_until [4];
     bit        enable [4];
     bit        verify_en [4];
     wl_rec     releasing;
@@ -273,6 +282,7 @@ package osp_ref_pkg;
     int        open_blocks [4];
     int        partial [4];
     int        live [4];
+    bit        live_keys [4][int];
     longint    reject_events [4][$];
     longint    fail_events [4][$];
     longint    program_events [4][$];
@@ -311,11 +321,14 @@ package osp_ref_pkg;
       eligible_pending = 0;
       for (int c = 0; c < 4; c++) begin
         reject_q[c].delete();
+        reject_released[c] = 0;
+        hold_until[c] = 0;
         enable[c] = 1;
         verify_en[c] = 1;
         open_blocks[c] = 0;
         partial[c] = 0;
         live[c] = 0;
+        live_keys[c].delete();
         start_order[c].delete();
         req_pages[c].delete();
         setup_pages[c].delete();
@@ -365,6 +378,21 @@ package osp_ref_pkg;
         fail($sformatf("bench reused handle %0d", d.handle));
         return;
       end
+      h = new();
+      h.d = d;
+      h.key = key;
+      h.released = 0;
+      held[d.handle] = h;
+      outstanding++;
+
+      // A TLC bit-page 3 that misses every slot is rejected and opens none;
+      // the bench sends one only where it could have opened a slot.
+      if (!wls.exists(key) && !d.qlc && d.bitpage == 3) begin
+        h.reject = 1;
+        add_reject(d);
+        return;
+      end
+
       if (!blocks.exists(bkey)) begin
         b = new();
         b.ch = ch;
@@ -380,29 +408,26 @@ package osp_ref_pkg;
       if (!wls.exists(key)) begin
         if (wl != b.sent + 1) bound($sformatf("%s sent after wordline %0d", key_name(key), b.sent));
         if (b.open_wls > 0) bound($sformatf("%s sent while an earlier wordline is partly sent", key_name(key)));
-        if (!d.qlc && d.bitpage == 3) fail($sformatf("bench opened %s with TLC bit-page 3", key_name(key)));
         w = new(d);
         wls[key] = w;
         partial[ch]++;
         live[ch]++;
+        live_keys[ch][key] = 1;
         b.open_wls++;
         if (wl > b.sent) b.sent = wl;
         if (partial[ch] > SLOTS) bound($sformatf("channel %0d has %0d partly sent wordlines", ch, partial[ch]));
       end
       w = wls[key];
-      if (w.state != WL_OPEN) fail($sformatf("bench sent handle %0d after %s was complete", d.handle, key_name(key)));
-      reject = w.mask[d.bitpage] || (d.qlc != w.qlc) || (!w.qlc && d.bitpage == 3);
-      h = new();
-      h.d = d;
-      h.key = key;
+      if (w.state == WL_DONE) fail($sformatf("bench sent handle %0d after %s was released", d.handle, key_name(key)));
+
+      // A wordline that has left its slot stays held for retention until its
+      // release, and a late bit-page of it is rejected like a duplicate.
+      reject = w.state != WL_OPEN || clash(w, d);
       h.reject = reject;
-      h.released = 0;
-      held[d.handle] = h;
-      outstanding++;
       if (reject) begin
-        reject_q[ch].push_back(d.handle);
-        reject_events[ch].push_back(cyc);
+        add_reject(d);
       end else begin
+        if (hold_until[ch] > w.behind) w.behind = hold_until[ch];
         w.handles[d.bitpage] = d.handle;
         w.mask[d.bitpage] = 1;
         w.last |= d.last;
@@ -412,6 +437,22 @@ package osp_ref_pkg;
           b.open_wls--;
         end
       end
+    endfunction
+
+    // Without a credit a reject holds its offer, so in traffic where nothing
+    // else defers, no later page of its channel gets in before a credit returns.
+    function void add_reject(desc_t d);
+      int ch = d.channel;
+      if (knob.reject_hold && reject_q[ch].size() >= REJECT_CREDITS)
+        hold_until[ch] = reject_released[ch] + reject_q[ch].size() - REJECT_CREDITS + 1;
+      reject_q[ch].push_back(d.handle);
+      reject_events[ch].push_back(cyc);
+    endfunction
+
+    // The first descriptor taken for a wordline sets its cell mode (wl_rec),
+    // so a page of the wrong mode that comes first makes the right ones clash.
+    function bit clash(wl_rec w, desc_t d);
+      return w.mask[d.bitpage] || d.qlc != w.qlc || (!w.qlc && d.bitpage == 3);
     endfunction
 
     // open chains: blocks whose newest started wordline still waits for a successor
@@ -441,6 +482,9 @@ package osp_ref_pkg;
         return;
       end
       if (!enable[ch]) fail($sformatf("%s started on disabled channel %0d", key_name(key), ch));
+      if (reject_released[ch] < w.behind)
+        fail($sformatf("%s started after %0d reject releases of channel %0d, but a page of it came behind a reject that needed %0d",
+                       key_name(key), reject_released[ch], ch, w.behind));
       if (w.wl > 0) begin
         bit too_soon = 1;
         if (wls.exists(key - 1)) too_soon = !wls[key - 1].prog_done || wls[key - 1].prog_cyc >= offer;
@@ -610,6 +654,7 @@ package osp_ref_pkg;
             break;
           end
         end
+        reject_released[ch]++;
         return;
       end
       w = wls[h.key];
@@ -633,6 +678,7 @@ package osp_ref_pkg;
         w.state = WL_DONE;
         releasing = null;
         live[ch]--;
+        live_keys[ch].delete(w.key);
         if (w.eligible) eligible_pending--;
         if (code == REL_FAIL) fail_events[ch].push_back(cyc);
         if (w.last) begin
@@ -644,11 +690,32 @@ package osp_ref_pkg;
       end
     endfunction
 
+    // wordlines of a channel that hold a slot
+    function int in_slots(int ch);
+      int n = 0;
+      foreach (wls[k]) if (wls[k].ch == ch && wls[k].state inside {WL_OPEN, WL_COMPLETE}) n++;
+      return n;
+    endfunction
+
+    // wordlines of a channel that hold a retention entry, in a settled state
+    function int retained(int ch);
+      int n = 0;
+      foreach (wls[k]) if (wls[k].ch == ch && wls[k].state inside {[WL_SETUP:WL_VERIFIED]}) n++;
+      return n;
+    endfunction
+
+    // accepted handles that wait in a slot
+    function int slot_handles();
+      int n = 0;
+      foreach (held[h]) if (!held[h].reject && wls[held[h].key].state inside {WL_OPEN, WL_COMPLETE}) n++;
+      return n;
+    endfunction
+
     // no work the block could start on this die-plane
     function bit dp_quiet(int ch, int dp);
-      foreach (wls[k]) begin
+      foreach (live_keys[ch][k]) begin
         wl_rec w = wls[k];
-        if (w.ch != ch || w.dp != dp) continue;
+        if (w.dp != dp) continue;
         if (w.state == WL_OPEN || w.state == WL_COMPLETE) return 0;
         if (w.verify_due && !w.verify_sent && verify_en[ch]) return 0;
       end

@@ -544,6 +544,7 @@ module osp_tb;
     knob.wrong_status = 0;
     knob.dat_pauses = 0;
     knob.dat_pause_cycles = 0;
+    knob.reject_hold = 0;
     for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
   endfunction
 
@@ -634,7 +635,7 @@ module osp_tb;
 
   task automatic finish_run();
     wait_until_quiet();
-    cycles(2000);
+    cycles(1000);
     for (int c = 0; c < 4; c++) begin
       reg_expect(reg_addr(REG_CH_STATUS, c), 0, $sformatf("CH%0d_STATUS when idle", c));
       if (fic_pages[c] != fic_setups[c]) fail($sformatf("ch%0d streamed %0d pages for %0d program-setups", c, fic_pages[c], fic_setups[c]));
@@ -671,10 +672,15 @@ module osp_tb;
   endtask
 
   // a short rst_n pulse, release latency, failed programs and verifies,
-  // verify disabled, and presetn alone in mid-traffic
+  // verify disabled, statuses for idle die-planes and of the wrong kind,
+  // data port pauses near the end of chunks, and presetn alone in
+  // mid-traffic
   task automatic test_retention();
     max_cycles = 120000;
     knob.spaced_status = 1;
+    knob.wrong_status = 1;
+    knob.dat_pauses = 32;
+    knob.dat_pause_cycles = 160;
     knob.prog_min = 300;
     knob.prog_max = 600;
 
@@ -684,6 +690,16 @@ module osp_tb;
     push_lanes();
     rst_blip();
 
+    reg_write(reg_addr(REG_CH_CFG, 2), 32'h1);
+    cycles(300);
+    ref_model.verify_en[2] = 0;
+    push_wl(2, 9, 30, 0, 0, 1);
+
+    // stray statuses for idle die-planes while channel 2 programs; the
+    // wordlines that follow on them get their own codes
+    send_strays(0, 0);
+    send_strays(1, 15);
+    send_strays(3, 10);
     inject_prog_fail[wl_key(0, 0, 0, 10, 0)] = 1;
     inject_verify_fail[wl_key(0, 0, 0, 10, 1)] = 1;
     inject_verify_fail[wl_key(3, 5, 0, 40, 0)] = 1;
@@ -691,14 +707,9 @@ module osp_tb;
     inject_verify_fail[wl_key(3, 5, 0, 41, 0)] = 1;
     push_wl(0, 0, 10, 0, 0, 0);
     push_wl(0, 0, 10, 1, 0, 1);
-    push_wl(1, 5, 20, 0, 1, 1);
+    push_wl(1, 15, 20, 0, 1, 1);
     push_wl(3, 10, 40, 0, 0, 1);
     push_wl(3, 10, 41, 0, 0, 1);
-    reg_write(reg_addr(REG_CH_CFG, 2), 32'h1);
-    cycles(1000);
-    ref_model.verify_en[2] = 0;
-    push_wl(2, 9, 30, 0, 0, 0);
-    push_wl(2, 9, 30, 1, 0, 1);
 
     // DR-5: presetn alone while channel 2 programs; it keeps verify disabled
     // until CH2_CFG is written again
@@ -706,10 +717,26 @@ module osp_tb;
     cycles(2000);
     preset_check(2);
     wait_channel_quiet(2);
+    send_strays(2, 9);
     reg_write(reg_addr(REG_CH_CFG, 2), 32'h3);
-    cycles(500);
+    cycles(300);
     ref_model.verify_en[2] = 1;
     push_wl(2, 9, 31, 0, 0, 1);
+  endtask
+
+  // program and verify statuses, pass and fail, for a die-plane with no
+  // operation in flight; the block must ignore them
+  task automatic send_strays(int ch, int dp);
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] s = 0;
+      s[2:0] = 3'(dp >> 1);
+      s[3] = dp[0];
+      s[4] = k[1];
+      s[5] = k[0];
+      stray_status[ch].push_back(s);
+    end
+    while (stray_status[ch].size() > 0) @(posedge clk);
+    cycles(8);
   endtask
 
   // presetn alone: pready low, the first access after it, CFG back to its
@@ -760,6 +787,20 @@ module osp_tb;
              test, cyc, ch, value, value[6:0], value[13:7], value[14], value[20:15], value[26:21]);
     if (!ok) fail($sformatf("CH%0d_STATUS %h %s, expected %0d queued, %0d deferred, stall %0d, %0d open slots, %0d entries",
                             ch, value, what, queued, deferred, stall, open, entries));
+  endtask
+
+  // Polls CHn_STATUS until its entries in use match the wordlines that the
+  // reference model holds for retention, which may change meanwhile.
+  task automatic expect_entries(int ch, string what);
+    logic [31:0] value;
+    bit          ok = 0;
+    for (int poll = 0; poll < 20 && !ok; poll++) begin
+      if (poll > 0) cycles(400);
+      reg_read(reg_addr(REG_CH_STATUS, ch), value);
+      ok = value[26:21] == ref_model.retained(ch);
+    end
+    $display("%s: cycle %0d CH%0d_STATUS %h: %0d entries in use", test, cyc, ch, value, value[26:21]);
+    if (!ok) fail($sformatf("CH%0d_STATUS %h %s, expected %0d entries in use", ch, value, what, ref_model.retained(ch)));
   endtask
 
   task automatic wait_all_rejects(int limit, string what);
@@ -885,21 +926,22 @@ module osp_tb;
     push_lanes();
   endfunction
 
-  // DR-1 on every channel: 32 new blocks, two on each die-plane, of which 31
-  // start and wait for a successor while the last is held back. Verify is
-  // disabled on all but channel 2, the FICs send statuses that the block
-  // must ignore, and program statuses of the even-numbered starts fail, so a
-  // failure must stay with its own entry. The chain of the 14th start closes
-  // first, with rel_ready low until both its wordlines are ready for
-  // release and then slow, so that the held-back block waits for an entry
-  // returned while the others are still in the scoreboard. Every other
-  // chain then gets its successor, which must be taken at once because its
-  // predecessor is held for retention.
+  // DR-1 on every channel. Start 0 is a single-wordline block, and 32 new
+  // blocks follow, two on each die-plane, of which 31 start and wait for a
+  // successor while the last is held back. Verify is disabled on all but
+  // channel 2 and rel_ready is low. The FICs send statuses that the block
+  // must ignore, and others of the wrong kind during every operation, and
+  // program statuses of the even-numbered starts fail, so a failure must
+  // stay with its own entry. The chain of the 14th start then closes, and
+  // every other chain gets its successor, which must be taken at once
+  // because its predecessor is held for retention.
   task automatic chain_phase();
     bit done;
     int held_back [4];
 
     knob.fail_even_starts = 1;
+    knob.rel_ready_pct = 0;
+    knob.wrong_status = 1;
     for (int c = 0; c < 4; c++) channel_knobs(c, 85, 100, 0, 1);
     for (int c = 0; c < 4; c++) if (c != 2) reg_write(reg_addr(REG_CH_CFG, c), 32'h1);
     cycles(1000);
@@ -930,22 +972,41 @@ module osp_tb;
       end
     end while (!done);
     $display("bounds: cycle %0d, 31 chains on every channel", cyc);
-    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 1, 31, "with 31 chains");
+    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, 1, 32, "with 31 chains and start 0 unreleased");
 
-    // close the chain of the 14th start while releases wait; channel 2
-    // follows the others, so that its entry is never the first one released
-    knob.rel_ready_pct = 0;
+    // Start 0 is a single-wordline block whose release waits with rel_ready
+    // low, so the chains hold every other entry. The successor of the 14th
+    // start waits until start 0 is released and takes its entry, is verified
+    // before its predecessor and is released first; the predecessor's entry
+    // must stay in use meanwhile. The held-back block waits for that returned
+    // entry while the predecessor is still in the scoreboard. Channel 2's
+    // successor comes last, so that its entry is never the first one
+    // released.
     for (int c = 0; c < 4; c++) if (c != 2) push_successor(c, 13);
     push_lanes();
     cycles(2000);
+    inject_verify_fail[ref_model.start_order[2][13] | 1] = 1;
     push_successor(2, 13);
     push_lanes();
+    wait_sent();
+    knob.rel_ready_pct = 100;
+    for (int c = 0; c < 4; c++) begin
+      wl_rec w = ref_model.wls[ref_model.start_order[c][0]];
+      while (w.state != WL_DONE) @(posedge clk);
+    end
+    knob.rel_ready_pct = 0;
     do begin
       cycles(100);
       done = 1;
       for (int c = 0; c < 4; c++) if (!closed_eligible(c, 13)) done = 0;
     end while (!done);
-    cycles(50);
+    knob.rel_ready_pct = 100;
+    for (int c = 0; c < 4; c++) begin
+      wl_rec w = ref_model.wls[ref_model.start_order[c][13] | 1];
+      while (w.state != WL_DONE) @(posedge clk);
+    end
+    knob.rel_ready_pct = 0;
+    for (int c = 0; c < 4; c++) expect_entries(c, "after the successor's entry came back");
     knob.rel_ready_pct = 5;
     for (int c = 0; c < 4; c++) begin
       wl_rec w = ref_model.wls[wl_key(c, (held_back[c] % 16) >> 1, held_back[c] % 2, 500 + held_back[c], 0)];
@@ -954,11 +1015,20 @@ module osp_tb;
     $display("bounds: cycle %0d, the held-back blocks started", cyc);
     knob.rel_ready_pct = 70;
 
+    // the chain of the 7th start closes too, so that its first wordline is
+    // verified and released with the held-back block in flight
+    for (int c = 0; c < 4; c++) push_successor(c, 6);
+    push_lanes();
+    for (int c = 0; c < 4; c++) begin
+      int key = ref_model.start_order[c][6];
+      while (ref_model.wls[key].state != WL_DONE) @(posedge clk);
+    end
+
     // successors for the other chains, each behind a predecessor held for retention
     for (int c = 0; c < 4; c++)
       for (int k = 0; k < ref_model.start_order[c].size(); k++) begin
         int key = ref_model.start_order[c][k];
-        if ((key & 32'hff) == 0 && !ref_model.wls.exists(key | 1)) push_successor(c, k);
+        if ((key & 32'hff) == 0 && !ref_model.wls[key].last && !ref_model.wls.exists(key | 1)) push_successor(c, k);
       end
     push_lanes();
     while (ftl_q.size() > 0 || ftl_busy) @(posedge clk);
@@ -979,6 +1049,8 @@ module osp_tb;
     $display("bounds: cycle %0d rst_n alone", cyc);
     rst_assert();
     cycles(20);
+    for (int c = 0; c < 4; c++)
+      for (int bp = 0; bp < 3; bp++) lane_q[c].push_back(make_desc(c, 0, 490, 0, bp, 0, 1));
     push_chain_blocks(0, 31);
     rst_release();
     reg_expect(reg_addr(REG_CH_CFG, 2), 32'h3, "CH2_CFG after rst_n alone");
@@ -988,10 +1060,8 @@ module osp_tb;
     rst_assert();
     cycles(20);
     knob.fail_even_starts = 0;
-    push_wl(0, 2, 700, 0, 0, 1);
-    push_wl(1, 3, 701, 0, 0, 1);
-    push_wl(2, 4, 702, 0, 0, 1);
-    push_wl(3, 5, 703, 0, 0, 1);
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(make_desc(c, c + 2, 700 + c, 0, 3, 0, 1));
+    push_lanes();
     rst_release();
     reg_expect(reg_addr(REG_CH_CFG, 3), 32'h3, "CH3_CFG after presetn and rst_n");
   endtask
@@ -1051,7 +1121,7 @@ module osp_tb;
 
     // every channel disabled: its descriptors wait, deferred
     for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h2);
-    cycles(1000);
+    cycles(300);
     for (int c = 0; c < 4; c++) ref_model.enable[c] = 0;
 
     // On every channel, with h the wordline-0 of a QLC block, p0 and p1 the
@@ -1077,7 +1147,7 @@ module osp_tb;
     // back, starts, and keeps its slot while its first setup waits
     for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 1;
     for (int c = 0; c < 4; c++) reg_write(reg_addr(REG_CH_CFG, c), 32'h3);
-    cycles(1000);
+    cycles(300);
     for (int c = 0; c < 4; c++) ref_model.enable[c] = 1;
     wait_all_rejects(20000, "rejects of h");
     foreach (h_rest[c, i]) lane_q[c].push_back(h_rest[c][i]);
@@ -1087,6 +1157,9 @@ module osp_tb;
       held = 1;
       for (int c = 0; c < 4; c++) if (!fic_setup_waiting[c]) held = 0;
     end while (!held);
+
+    // statuses for h's die-plane while its first setup waits are ignored
+    for (int c = 0; c < 4; c++) send_strays(c, 4 * c + 1);
 
     // p0: six duplicates of bit-page 0, more than the two rejects in flight,
     // half of them with the last flag, which must not stick to p0; then a
@@ -1139,7 +1212,7 @@ module osp_tb;
     if (seed % 2 == 0) begin
       int c = range(0, 3);
       reg_write(reg_addr(REG_CH_CFG, c), 32'h1);
-      cycles(1000);
+      cycles(300);
       ref_model.verify_en[c] = 0;
       $display("bench: channel %0d releases without verify", c);
     end
@@ -1225,13 +1298,8 @@ module osp_tb;
   // 3. A QLC wordline programs from slot 21, with its records above 40.
   // 4. A TLC wordline in slot 30 rejects a duplicate of bit-page 0 and then
   //    programs with its own handles.
-  // 5. Eight single-wordline blocks keep eight retention entries busy while
-  //    rel_ready is low, with wrong-kind statuses during every program and
-  //    verify and long chN_dat_ready pauses near the end of chunks, while
-  //    the staging ring is full.
   task automatic test_slots();
-    int dp [8] = '{15, 14, 15, 13, 15, 12, 11, 10};
-    max_cycles = 250000;
+    max_cycles = 60000;
     knob.wrong_status = 1;
 
     // step 1
@@ -1276,20 +1344,109 @@ module osp_tb;
     push_every(7, 1490, 0, 0, 1, 2, 2);
     wait_wl(7, 1490, 0, WL_CONFIRMED, 20000, "TLC wordline from slot 30");
 
-    // step 5
+    // rst_n alone drops the fillers
     slots_reset();
-    knob.rel_ready_pct = 0;
-    knob.dat_pauses = 32;
-    knob.dat_pause_cycles = 160;
-    for (int c = 0; c < 4; c++) begin
-      inject_prog_fail[wl_key(c, dp[2] >> 1, dp[2] % 2, 1592, 0)] = 1;
-      inject_verify_fail[wl_key(c, dp[4] >> 1, dp[4] % 2, 1594, 0)] = 1;
-    end
-    for (int i = 0; i < 8; i++) push_every(dp[i], 1590 + i, 0, 0, 1, 0, 2);
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(make_desc(c, 7, 1590, 0, 3, 0, 1));
+    push_lanes();
     rst_release();
-    for (int i = 0; i < 8; i++) wait_wl(dp[i], 1590 + i, 0, WL_SETUP, 150000, "eight single-wordline blocks");
-    for (int c = 0; c < 4; c++) expect_status(c, 0, 0, 0, -1, 8, "with eight wordlines started and rel_ready low");
+  endtask
+
+  // waits until every accepted handle is released or waits in a slot
+  task automatic wait_settled(int limit, string what);
+    longint start = cyc;
+    bit     quiet = 0;
+    while (!quiet && cyc - start < limit) begin
+      @(posedge clk);
+      quiet = ref_model.outstanding == ref_model.slot_handles() && ftl_q.size() == 0 && !ftl_busy && bm_idle;
+      for (int c = 0; c < 4; c++) if (!fic_idle[c]) quiet = 0;
+    end
+    if (!quiet) fail($sformatf("%s: work still outstanding after %0d cycles", what, limit));
+  endtask
+
+  // FTL faults on every channel, each with the outcome that the interface
+  // states.
+  // 1. DR-19: a QLC bit-page 1 opens the slot of TLC wordline 0 of block 60,
+  //    so its three TLC pages are rejected, and wordline 1 completes but
+  //    never programs. Both stay in their slots until rst_n, while block 50
+  //    programs on the same die-plane.
+  // 2. DR-18: the counterexample of model check msg-faults. Wordline 0 of
+  //    block 50 gets a second bit-page 0 before the first one, and a TLC
+  //    bit-page 3. With rel_ready low, two more duplicates take the reject
+  //    credits, so the third reject must hold its offer and the page that
+  //    completes the wordline waits behind it.
+  // 3. DR-18: the first bit-page 0 arrives after the program status of
+  //    wordline 0, and further late bit-pages while a program, a verify and
+  //    a release wait. Each is rejected.
+  task automatic test_faults();
+    max_cycles = 120000;
+    knob.bound_kept = 0;
+    knob.reject_hold = 1;
+    knob.prog_min = 500;
+    knob.prog_max = 700;
+    knob.verify_min = 500;
+    knob.verify_max = 700;
+
+    // 1
+    for (int c = 0; c < 4; c++) begin
+      lane_q[c].push_back(make_desc(c, 7, 60, 0, 1, 1, 0));
+      for (int bp = 0; bp < 3; bp++) lane_q[c].push_back(make_desc(c, 7, 60, 0, bp, 0, 0));
+      for (int bp = 0; bp < 3; bp++) lane_q[c].push_back(make_desc(c, 7, 60, 1, bp, 0, 1));
+    end
+    push_lanes();
+    wait_all_rejects(20000, "cell-mode fault");
+
+    // 2
+    knob.rel_ready_pct = 0;
+    for (int c = 0; c < 4; c++) begin
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 1, 0, 0));
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 0, 0, 0));
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 3, 0, 0));
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 1, 0, 0));
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 0, 0, 0));
+      lane_q[c].push_back(make_desc(c, 7, 50, 0, 2, 0, 0));
+    end
+    push_lanes();
+    wait_sent();
+    cycles(1200);
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] value;
+      reg_read(reg_addr(REG_CH_STATUS, c), value);
+      $display("faults: cycle %0d CH%0d_STATUS %h with rel_ready low: %0d open slots, %0d entries in use", cyc, c, value, value[20:15], value[26:21]);
+      if (value[20:15] != ref_model.in_slots(c) || value[26:21] != 0)
+        fail($sformatf("CH%0d_STATUS %h while a reject without a credit holds its offer, expected %0d open slots and no entry in use",
+                       c, value, ref_model.in_slots(c)));
+    end
     knob.rel_ready_pct = 100;
+    wait_all_rejects(20000, "rejects behind the credit");
+
+    // 3
+    wait_wl(7, 50, 0, WL_CONFIRMED, 40000, "wordline 0 of block 50");
+    push_every(7, 50, 0, 0, 0, 1, 1);
+    wait_wl(7, 50, 0, WL_PROGRAMMED, 40000, "program status of wordline 0");
+    push_every(7, 50, 0, 0, 0, 0, 0);
+    push_every(7, 50, 1, 0, 1, 0, 2);
+    wait_all_rejects(10000, "late bit-pages of wordline 0");
+    knob.rel_ready_pct = 0;
+    wait_wl(7, 50, 0, WL_VERIFYING, 40000, "verify of wordline 0");
+    push_every(7, 50, 0, 0, 1, 2, 2);
+    wait_wl(7, 50, 1, WL_VERIFIED, 10000, "verify status of wordline 1");
+    push_every(7, 50, 1, 0, 1, 0, 0);
+    wait_sent();
+    cycles(200);
+    knob.rel_ready_pct = 100;
+
+    // the faulty wordlines stay, everything else is released
+    wait_settled(40000, "faults");
+    for (int c = 0; c < 4; c++) begin
+      expect_status(c, 0, 0, 0, ref_model.in_slots(c), 0, "with the wordlines of the cell-mode fault left");
+      reg_expect(reg_addr(REG_CH_REJECTS, c), ref_model.reject_events[c].size(), $sformatf("CH%0d_REJECTS", c));
+    end
+
+    // rst_n alone drops them, and a lone TLC bit-page 3 meets its first cycle
+    rst_assert();
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(make_desc(c, 2, 70, 0, 3, 0, 1));
+    push_lanes();
+    rst_release();
   endtask
 
   initial begin : main
@@ -1312,6 +1469,7 @@ module osp_tb;
       "rejects": test_rejects();
       "random": test_random(seed);
       "slots": test_slots();
+      "faults": test_faults();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();
