@@ -198,7 +198,8 @@ TOP_VIEWS := $(BUILD)/moshi_osp/views
 TOP_PARASITICS := $(BUILD)/signoff/moshi_osp/parasitics/SS.spef
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_RUNS := moshi_osp=S19 osp_chan=S17
+# Names of the sign-off runs for the manifest, such as "osp_chan=S22 moshi_osp=S23"
+HANDOFF_RUNS ?=
 TOP_VIEW_FILES := $(TOP_VIEWS)/moshi_osp.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/moshi_osp_$(corner).lib $(TOP_VIEWS)/moshi_osp_$(corner).arrival)
 BOUNDARY_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

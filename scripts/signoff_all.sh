@@ -51,11 +51,18 @@ step reset-check-osp_chan make reset-check-osp_chan
 step reset-check-moshi_osp make reset-check-moshi_osp
 step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
 
+# Hand-off views from the judged databases, and their checks. SIGNOFF_RUNS
+# names this run's levels in the manifest, such as "osp_chan=S22 moshi_osp=S23".
+step handoff make handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
+step check-handoff make check-handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
+
 # Each project check refuses its bad input
 step vt-report-refuses tests/cases/vt_report_slvt.sh
 step scan-shift-refuses make test-scan-shift
 step reset-check-refuses make test-reset-check
 step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
+step handoff-pins-refuses make test-handoff-pins HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
+step handoff-timing-refuses make test-handoff-timing
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
