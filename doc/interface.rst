@@ -302,14 +302,16 @@ flight, so a status is matched to its operation by die and plane alone.
      - reserved
 
 An operation is in flight on its die-plane from the cycle in which its
-program-confirm or read-verify is taken at ``chN_cmd`` until its status
-arrives. A status for a die-plane with nothing in flight is ignored and
-changes nothing: no wordline counts as programmed or verified, no release
-word is posted and no counter moves, so the next operation on that die-plane
-ends with its own status and release code. This includes a die-plane that is
-taking the program-setups of a wordline whose program-confirm has not been
-taken yet. A status of the other kind than the operation in flight is
-ignored in the same way.
+program-confirm or read-verify is first offered at ``chN_cmd`` until its
+status arrives. A status for a die-plane with nothing in flight is ignored
+and changes nothing: no wordline counts as programmed or verified, no
+release word is posted and no counter moves, so the next operation on that
+die-plane ends with its own status and release code. This includes a
+die-plane that is taking the program-setups of a wordline. A status of the
+other kind than the operation in flight is ignored in the same way. A status
+that arrives while the program-confirm or read-verify is offered but not yet
+taken is a fault of the flash interface controller, and is taken as that
+operation's status.
 
 Program order and retention
 ---------------------------

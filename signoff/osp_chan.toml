@@ -125,3 +125,10 @@ reason = "reserved bits, ignored on inputs by the interface specification"
 what = "unread_input"
 names = ["din_last"]
 reason = "the partition counts the 64 beats of a chunk itself, so the last-beat flag adds nothing"
+
+# The partition's own port checks, on its ports alone, since the top's bench
+# may not reach inside a partition
+[[extra_bench]]
+top = "osp_chan_edge_tb"
+files = ["tb/osp_ref_pkg.sv", "tb/osp_chan_checks.sv", "tb/osp_chan_edge_tb.sv"]
+plusargs = ["+test=edge"]
