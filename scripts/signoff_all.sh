@@ -26,9 +26,11 @@ step() {
 
 # A level is signed off only on SIGNOFF PASS; OPEN means its misses are all
 # in signoff/pending, which still counts as a failure here.
+# SIGNOFF_FLAGS_LEVEL adds flags for one level, such as --record.
 level() {
   local name=$1
-  step "$name" bash -c "signoff run signoff/$name.toml -j $jobs $flags | tail -40 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+  local extra=SIGNOFF_FLAGS_$name
+  step "$name" bash -c "signoff run signoff/$name.toml -j $jobs $flags ${!extra:-} | tail -40 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
 
 # Layout of both levels, ECO stages included
