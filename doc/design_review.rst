@@ -241,7 +241,9 @@ The bench runs are selected with ``+test=NAME``. The names below are the
 only place where the rows above are tied to a test, so a renamed run is
 corrected here. Every row is closed on the bench of commit ``2f59dab``, whose
 runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
-``slots`` was added later for the partition's mutant score.
+``slots`` was added later for the partition's mutant score, the run
+``faults`` and the partition's own bench with the fixes of DR-18 and the
+outcome of DR-19.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +298,20 @@ runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
        the staging is full. ``rst_n`` alone separates the steps, with the
        next descriptors offered in the first cycle after it.
      - DR-4, DR-6, DR-7, DR-11
+   * - ``faults``
+     - On every channel: a first bit-page of the wrong cell mode and the
+       rejects that follow; the counterexample of model check
+       ``msg-faults`` (a duplicate bit-page ahead of the genuine one, and a
+       third reject that holds its offer with ``rel_ready`` low); late
+       bit-pages after a wordline's program status, during its verify and
+       while its release waits; then ``rst_n`` alone.
+     - DR-18, DR-19
+   * - ``osp_chan_edge_tb``
+     - The partition alone at its ports, around resets: each offer gets
+       exactly one answer, answers and retention events are quiet in reset,
+       and each entry's events come in order. Sign-off runs it as the
+       partition's extra bench.
+     - DR-11, DR-18
    * - floorplan check
      - The project's script on the placed design and the flow settings
        (utilization, keep-outs, pin sides, macro orientation, chains,
