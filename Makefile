@@ -39,7 +39,7 @@ help:
 	@echo "handoff                 GDS, netlists, LEF, Liberty, SPEF, SDC and reports in build/handoff"
 	@echo "check-handoff           the top's timing model against sign-off, and the LEF pins"
 	@echo "test-handoff-pins       the LEF pin check refusing an abstract with two pins swapped"
-	@echo "test-handoff-timing     the model's timing check refusing a port 20 ps late"
+	@echo "test-handoff-timing     the model's timing check refusing a port group 20 ps late"
 	@echo "picture-LEVEL           layout picture of the final level"
 	@echo "placed-picture-LEVEL    layout picture of the placed level"
 	@echo "check-LEVEL             floorplan and scan targets of the placed level"

@@ -128,6 +128,13 @@ latency from the model of the corner that it times, and balance its
 clock at the flops that talk to the block against it. The mean arrival
 that sign-off measured is under Figures, only as a guide.
 
+The port budgets count from the clock arrival at the block's registers,
+which the model hides. The boundary SDC of the hand-off therefore moves each
+port delay by that arrival, late for ``-max`` and early for ``-min``, and
+keeps the 5% OCV derate, because the model's arcs carry none. Timed so, the
+model gives each port group's worst setup and hold slack within 10 ps of
+the block's own sign-off run (``runs/r08_handoff_views.rst``).
+
 Resets
 ------
 
@@ -272,7 +279,7 @@ estimates:
   cell delays, which leaves glitch power out. The SRAM power is only the
   figure assumed above. Power and IR drop are therefore estimates too.
 - The top is timed with the partitions as their Liberty models. A flat run
-  of both levels' netlists with sign-off parasitics (F1) passed in both
+  of both levels' netlists with sign-off parasitics (F3) passed in both
   modes at SS, TT and FF.
 
 Hand-off
@@ -294,7 +301,9 @@ LEF            abstracts of ``moshi_osp`` and ``osp_chan``
 Liberty        ``moshi_osp`` at SS, TT and FF, and ``osp_chan`` at the same
                corners
 SPEF           parasitics of both levels
-SDC            the block's constraints for ``func`` and ``shift``
+SDC            the block's boundary constraints for ``func`` and ``shift``
+               at each corner, written for the model in a wrapper of its
+               ports (``moshi_osp_boundary.v``)
 Vt report      cells by threshold voltage in every netlist and GDS (no SLVT)
 library lists  the SLVT-free Liberty, LEF and cell lists of the library set-up
 pin table      the pin-order script's output, by edge and order
@@ -313,13 +322,17 @@ Known limits
 
 - The sign-off state of each level is given in the README's status, and
   open items stand in the sign-off pending list.
-- The protocol models found two FTL faults that can stall a channel, a
-  duplicate bit-page that arrives before the genuine one and a first
-  bit-page of the wrong cell mode (rows DR-18 and DR-19). For their state,
-  see the review table in Moshi-OSP design review.
-- The top's setup margin at SS in the functional mode is the smallest of
-  the block. Paths that touch an SRAM rest on the estimate above, and the
-  current figure is under Figures.
+- A first bit-page of the wrong cell mode leaves its slot taken until
+  ``rst_n`` and can in the end stall its channel (row DR-19 of the review
+  table in Moshi-OSP design review). The block cannot tell it from a right
+  one, so the FTL must not send it. A duplicate bit-page is rejected
+  (DR-18).
+- While a partition holds a reject for lack of a credit, the gather offers
+  no descriptor to any channel, so a buffer manager that keeps ``rel_ready``
+  low stalls every channel's descriptors.
+- Paths that touch an SRAM rest on the estimate above. The margins that the
+  top keeps for them are derived in the plan (Timing budgets), and the
+  current slack is under Figures.
 - The DRC deck ran on a sample of each die's windows. ASAP7 has no LVS
   deck, so LVS traced metal and vias to the cells' pins without extracting
   devices.
@@ -330,26 +343,26 @@ Figures
 -------
 
 These figures change with the layout, and each names the run that measured
-it. The scan lengths come from the scan shift check of the ``make signoff``
-run that made S17 and S18, on the layout that S19 signed off.
+it. S24 and S25 are the partition's and the top's whole sign-off runs in
+one ``make signoff`` of commit ``6047869``, and F3 the flat timing of the
+same run.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, top (by views)    +11.6 ps                               S19
-hold slack at FF, top                        +10.9 ps                               S19
-``clk`` setup slack at SS, partition         +153.7 ps                              S17
-hold slack at FF, partition                  +11.1 ps                               S17
-flat timing, ``func``                        setup +30.5 ps at SS, hold +10.9 ps    F1
+``clk`` setup slack at SS, top (by views)    +75.4 ps                               S25
+hold slack at FF, top                        +10.5 ps                               S25
+``clk`` setup slack at SS, partition         +126.7 ps                              S24
+hold slack at FF, partition                  +9.6 ps                                S24
+flat timing, ``func``                        setup +88.5 ps at SS, hold +9.7 ps     F3
                                              at FF
-static IR drop, top                          0.71% ``VDD``, 0.67% ``VSS``           S19
-static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S17
-power with the workload's activity           101.3 mW block, 22.2 mW partition      S19, S17
-mean ``clk`` arrival, top registers          474 ps SS, 346 ps TT, 272 ps FF        S19
-mean ``pclk`` arrival, top registers         193 ps SS                              S19
-mean ``clk`` arrival, partition registers    262 ps SS                              S17
-scan chains of each partition                1,274, 1,273, 1,273 and 1,273 flops    S17, S18
-scan chains of the top                       831, 830, 830 and 830 (``clk``),       S17, S18
+static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S25
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S24
+power with the workload's activity           99.4 mW block, 21.9 mW partition       S25, S24
+mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S25
+mean ``clk`` arrival, partition registers    262 ps SS                              S24
+scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S24
+scan chains of the top                       831, 830, 830 and 830 (``clk``),       S25
                                              560 (``pclk``)
-cells, partition and top's own               23,059 and 17,186                      S17, S19
+cells, partition and top's own               23,824 and 16,233                      S24, S25
 ===========================================  =====================================  ========

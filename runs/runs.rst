@@ -7,9 +7,10 @@ unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (synthesis and ``SLOTS``), ``r02_trial_placement``, ``r03_partition_backend``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
 top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
-freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2) and
-``r08_handoff_views`` (the hand-off, H1). Excerpts of the sign-off reports
-are in
+freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
+``r08_handoff_views`` (the hand-off, H1) and ``r09_closure`` (S22 to S25,
+D1 to D5, F3, H2). B9 and T8 are the layouts of ``d717641`` with the
+changes of ``76c7c1e``. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -343,6 +344,86 @@ are in
      - +11.3 (model, ``din`` inputs)
      - 0
      - +12.2 (model, APB inputs at FF)
+     -
+     -
+     - 82,727 die
+   * - S22
+     - ``osp_chan``
+     - B9, DR-18 (``d717641``)
+     - sign-off, partial, ``--record``
+     - +126.7
+     - 0
+     - +9.6
+     -
+     -
+     - 12,999 die
+   * - S23
+     - ``moshi_osp``
+     - T8, DR-18 partition views with T7's changes
+     - sign-off, partial, ``--record``
+     - +75.4
+     - 0
+     - +10.5
+     -
+     -
+     - 82,727 die
+   * - D1 to D3
+     - ``osp_chan``
+     - B9
+     - DRC alone, seeds 1 to 3
+     -
+     -
+     -
+     -
+     - 0 judged
+     - 12,999 die
+   * - D4, D5
+     - ``moshi_osp``
+     - T8
+     - DRC alone, seeds 1 and 2
+     -
+     -
+     -
+     -
+     - 0 judged
+     - 82,727 die
+   * - S24
+     - ``osp_chan``
+     - B9 rebuilt in ``make signoff`` (``6047869``)
+     - sign-off, PASS
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S25
+     - ``moshi_osp``
+     - T8 rebuilt in the same ``make signoff``
+     - sign-off, PASS, ``--record``
+     - +75.4
+     - 0
+     - +10.5
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F3
+     - both, flat
+     - S24 and S25 parasitics
+     - flat timing, pass
+     - +88.5
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - H2
+     - ``moshi_osp``
+     - T8, views from S24 and S25
+     - hand-off views, model within 4.2 ps of S25 at every port group
+     - +78.7 (model, ``din`` inputs)
+     - 0
+     - +11.2 (model, APB inputs at FF)
      -
      -
      - 82,727 die

@@ -9,7 +9,7 @@ moshi_osp,exceptions,12
 moshi_osp,hold_slack_ns,0.010532
 moshi_osp,max_delays_ns,1.25
 moshi_osp,period_ns,1.25
-moshi_osp,power_mw,11.7196
+moshi_osp,power_mw,99.4141
 moshi_osp,setup_slack_ns,0.075408
 moshi_osp,synth_cells,16259
 moshi_osp,timed_endpoints,18366
