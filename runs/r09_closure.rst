@@ -229,5 +229,9 @@ LEF abstracts passed their 14 checks. The pictures in ``runs/`` are the
 final pictures of this build (``make picture-LEVEL``), scaled with
 ImageMagick.
 
+The CI script, now with coverage at both levels and the partition's
+mutants, passed all nine steps in a fresh clone of ``v1.0`` with an empty
+home folder in 33.5 minutes (top function checks 696 s, partition 909 s).
+
 Not run on this layout: ``make model`` in full (three of its checks were),
-the CI script from a fresh clone, and a gate-level run beyond sign-off's own.
+and a gate-level run beyond sign-off's own.
