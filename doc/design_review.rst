@@ -223,10 +223,66 @@ that covers it exists and passes.
        cycle, as the partition RTL does.
      - model ``pipe``, ``pipe-record-port``; every bench run
      - closed
+   * - DR-21
+     - Release 1.0: ``CH0_CFG`` = 0x1 (verify off), then ``rst_n`` alone.
+       The channel returns to 0x3 while ``CH0_CFG`` still reads 0x1, and
+       channel 0 verifies every wordline. ``CH2_CFG`` = 0x0 (disabled),
+       then ``presetn`` alone. ``CH2_CFG`` reads 0x3 while channel 2 keeps
+       0x0 and defers every descriptor.
+     - medium
+     - Release 1.1. The ``clk`` side raises a reload request in reset and
+       holds it until a request that carries all four channels has been
+       captured, and the ``pclk`` side then sends every ``CHn_CFG`` value
+       again. A ``presetn`` marks every channel, so the reset value 0x3 is
+       sent. Both go through the existing request and acknowledge, with one
+       new two-stage synchronizer for the reload request. The interface
+       states the outcome and the bound on a load in flight.
+     - bench run ``config_resets``, which fails on release 1.0; sign-off
+       run S35 (crossings)
+     - closed
+   * - DR-22
+     - Release 1.1: a ``CHn_CFG`` write that is waiting when the reload
+       request is seen goes first with its own channels only, and the
+       request for all four channels follows one handshake (7 ``pclk``
+       cycles) later, about 18 ``pclk`` cycles after the reset ends.
+     - low
+     - No change. The delay is inside the stated bound of 24 ``pclk`` and
+       16 ``clk`` cycles. Folding the reload into the start of a request
+       would change the start logic that every request data and mask
+       register follows, in a change that is made as an ECO.
+     - bench run ``config_resets`` (a write in the first cycle after
+       ``rst_n``)
+     - closed, outcome stated
+   * - DR-23
+     - Release 1.1: ``CH2_CFG`` = 0x0, then ``rst_n`` alone. Until the
+       reload arrives (about 17 ``pclk`` cycles), channel 2 runs with 0x3
+       and can accept descriptors.
+     - low
+     - No change, the interface states the window. Holding the channel
+       disabled until its first load would need the partition, which
+       release 1.1 leaves as it is.
+     - none; the window is stated, and no bench run sends descriptors
+       inside it
+     - open, outcome stated
+   * - DR-24
+     - Power-up with ``rst_n`` released before the ``pclk`` domain has
+       reset its request register (the bench's order): the ``clk`` side can
+       capture an unknown request, and in release 1.0 a channel could keep
+       that value until the first write.
+     - low
+     - In release 1.1 the end of ``presetn`` sends the reset value of every
+       channel, which replaces anything captured before. The interface asks
+       for both resets at power-up and sets no order.
+     - bench (every run starts so); reset check on the RTL
+     - closed
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
-exhaustively at small sizes.
+exhaustively at small sizes. Rows DR-21 to DR-24 come from the review of
+release 1.1's change against the interface, by a reviewer who had not
+written it and who worked both failing cases, writes in the first cycle
+after each reset and writes that meet each reset, cycle by cycle and in a
+randomized simulation of the configuration crossing.
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of
@@ -243,7 +299,9 @@ corrected here. Every row is closed on the bench of commit ``2f59dab``, whose
 runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
 ``slots`` was added later for the partition's mutant score, the run
 ``faults`` and the partition's own bench with the fixes of DR-18 and the
-outcome of DR-19.
+outcome of DR-19. Release 1.1 adds ``config_resets`` and corrects the
+``presetn`` cases of ``retention`` and ``bounds`` to its outcome, in the
+patch of its ECO, which the bench of release 1.0 does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +321,21 @@ outcome of DR-19.
        ``FIGURE release_latency_cycles``. Program fail, verify fail, both,
        a later wordline after a failed program, verify disabled, a
        one-cycle ``rst_n`` while a release word waits, and ``presetn``
-       alone while a channel programs, with an APB access in the first
+       alone while a channel programs with verify off, after which the
+       wordline in flight is verified, with an APB access in the first
        cycle after it and the next ``CHn_CFG`` write loaded.
      - DR-5, DR-13
+   * - ``config_resets``
+     - ``CHn_CFG`` against each reset, with traffic on all four channels:
+       verify off on every channel and ``rst_n`` alone, with a write just
+       before the reset and one that meets its fall, and descriptors in
+       the first cycle after it; ``CH2_CFG`` = 0x0 with descriptors
+       deferred and ``presetn`` alone, with a write just before it and an
+       APB write as the first access after it; both resets together. After
+       the bound of a load in flight, each channel is checked against the
+       value that ``CHn_CFG`` reads (verify, deferral, starts). Release
+       1.1 only; it fails on release 1.0.
+     - DR-21, DR-22, DR-24
    * - ``bounds``
      - On every channel: 40 slots and 128 records filled, a QLC wordline
        deferred for records with a slot free, the gather queue at 64

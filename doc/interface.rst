@@ -469,7 +469,9 @@ nothing. N is the channel, 0 to 3.
      - ``CHn_CFG``
      - RW
      - 0x3
-     - [0] enable, [1] verify enable, [31:2] reserved
+     - [0] enable, [1] verify enable, [31:2] reserved; the channel runs
+       with the value read once its loads in flight have completed, also
+       after either reset
    * - 0x020 + 4N
      - ``CHn_STATUS``
      - RO
@@ -504,8 +506,22 @@ request and acknowledge, and is loaded into the channel's own ``clk``
 registers only while the channel is between wordlines (no program-setup or
 confirm pending). A write that arrives while an earlier one still waits for
 its load is loaded after it, so the channel can run with the earlier value
-for a few cycles first. The status registers are snapshots taken in the
-``clk`` domain by the same kind of handshake and are at most about 1 us old
+for a few cycles first.
+
+Outside reset, once the loads in flight have completed, every channel runs
+with exactly the value that its ``CHn_CFG`` reads. This holds after any
+write and after either reset alone or both together. A load is in flight
+for at most 24 ``pclk`` cycles plus 16 ``clk`` cycles, counted from a
+write's APB transfer or from the rise of a reset pin (the later rise, where
+both resets were asserted), and after that until the channel is between
+wordlines. Where an earlier value of the same channel loads at that
+boundary, the newer one follows 9 ``clk`` cycles later. For example, a
+channel that stays between wordlines after ``CHn_CFG`` is written runs with
+the new value 24 ``pclk`` cycles plus 16 ``clk`` cycles later at the latest.
+A write made while ``rst_n`` is held is loaded after the reset ends.
+
+The status registers are snapshots taken in the ``clk`` domain by the same
+kind of handshake as ``CHn_CFG`` writes, and are at most about 1 us old
 when read. After ``presetn`` they read 0 until the first snapshot, about
 100 ns later.
 
@@ -526,14 +542,21 @@ staged data and retention entries are dropped with no release. The buffer
 manager and the four FICs must be reset with ``rst_n``: the buffer manager
 sends no beat of an earlier request afterwards, and each FIC drops partial
 pages and returns no status for commands taken before the reset. The
-channel configuration returns to its reset value (0x3); the ``CHn_CFG``
-registers on the ``pclk`` side keep their value, and the next write loads
-them.
+``CHn_CFG`` registers on the ``pclk`` side keep their value. In reset each
+channel's loaded configuration returns to 0x3, and when the reset ends the
+``clk`` side asks for every ``CHn_CFG`` value again and loads it, so a
+channel runs with 0x3 only while that load is in flight. A channel whose
+``CHn_CFG`` reads 0 can therefore accept descriptors for a short time after
+``rst_n`` (about 20 ``pclk`` cycles at most), until the reload arrives. A write that was
+in flight when ``rst_n`` fell is not lost, since the value that is loaded
+again is the one that ``CHn_CFG`` holds.
 
-``presetn`` alone resets the APB registers only. The channels keep their
-loaded configuration, and traffic continues unchanged. The ``CHn_CFG``
-registers then read their reset value until the next write, which is loaded
-as usual; no load starts from the reset itself.
+``presetn`` alone resets the APB registers, and the ``CHn_CFG`` registers
+read 0x3. When the reset ends, a load of 0x3 starts for every channel, and
+each channel takes it at its next wordline boundary. Work under way is not
+changed by it, and a channel that was disabled takes descriptors again once
+the load has completed. A write that was in flight when ``presetn`` fell can
+still be loaded first, and the load of 0x3 then replaces it.
 
 After either reset ends, the first access is served normally: a transfer
 offered in the first cycle after the domain leaves reset waits only for its

@@ -142,7 +142,11 @@ configuration lives in ``clk`` registers that only ``rst_n`` resets. A write
 to ``CHn_CFG`` reaches them through one synchronized request and
 acknowledge, and the partition loads it only between wordlines, so neither a
 write nor a ``presetn`` alone can tear a field or change a running channel
-(DR-5). The status registers are snapshots taken through the same kind of
+(DR-5). After either reset every channel is loaded again with the value
+that its ``CHn_CFG`` reads (DR-21). The ``clk`` side holds a reload request
+from ``rst_n`` until a request that carries all four channels has been
+captured, and the end of ``presetn`` sends the reset value of every channel.
+The status registers are snapshots taken through the same kind of
 handshake. The register map is in Moshi-OSP interface, Configuration and
 status registers.
 
