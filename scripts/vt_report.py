@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Threshold-voltage report of a netlist, DEF or GDS: instances of each ASAP7 flavour.
+"""Threshold-voltage report of a netlist, DEF or GDS: instances of each ASAP7 flavour, logic and physical-only cells apart.
 
 Exits 1 on any SLVT instance, and 2 if a file can't be read or holds no cell.
 """
@@ -11,7 +11,22 @@ import sys
 from pathlib import Path
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM-Vt"}
-KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
+
+# Physical-only cells of the kit, by name prefix
+KINDS = {
+    "tie": ("TIEHI", "TIELO"),
+    "tap": ("TAPCELL",),
+    "decap": ("DECAP",),
+    "fill": ("FILLER",),
+}
+
+
+def kind_of(cell):
+    for kind, prefixes in KINDS.items():
+        if cell.startswith(prefixes):
+            return kind
+    return "logic"
 
 
 def masters_of_netlist(text):
@@ -56,6 +71,28 @@ def masters_of(path):
     return masters_of_netlist(text)
 
 
+def other_summary(other):
+    vias = sum(count for name, count in other.items() if name.startswith("VIA_"))
+    entries = [f"{name} {count}" for name, count in sorted(other.items()) if not name.startswith("VIA_")]
+    if vias:
+        entries.append(f"vias {vias}")
+    return ", ".join(entries) or "none"
+
+
+def print_table(level, path, counts, other):
+    print(f"{level}  {path}")
+
+    # handoff.py reads the top's SRAM counts from the line below the file's name, so this stays right after it
+    print(f"    other cells (macros, blocks, vias): {other_summary(other)}")
+
+    print(f"  {'cells':<8}" + "".join(f"{flavour:>9}" for flavour in FLAVOURS.values()))
+    for kind in ("logic", *KINDS):
+        print(f"  {kind:<8}" + "".join(f"{counts[kind, flavour]:>9}" for flavour in FLAVOURS.values()))
+    totals = [sum(counts[kind, flavour] for kind in ("logic", *KINDS)) for flavour in FLAVOURS.values()]
+    print(f"  {'all':<8}" + "".join(f"{total:>9}" for total in totals))
+    print(flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", type=Path, help="netlist (.v), DEF (.def) or GDS (.gds) of one level")
@@ -63,7 +100,6 @@ def main():
     arguments = parser.parse_args()
 
     status = 0
-    print(f"{'level':<12} {'RVT':>8} {'LVT':>8} {'SLVT':>6} {'SRAM-Vt':>8} {'other':>7}  file")
     for path in arguments.files:
         try:
             masters = masters_of(path)
@@ -71,25 +107,28 @@ def main():
             print(f"vt_report: can't read {path}: {error}", file=sys.stderr)
             status = max(status, 2)
             continue
+
         counts = collections.Counter()
         other = collections.Counter()
+        slvt = collections.Counter()
         for master in masters:
-            kind = KIT_CELL.match(master)
-            if kind:
-                counts[FLAVOURS[kind[1]]] += 1
-            else:
+            cell = KIT_CELL.match(master)
+            if not cell:
                 other[master] += 1
+                continue
+            kind = kind_of(cell[1])
+            counts[kind, FLAVOURS[cell[2]]] += 1
+            if cell[2] == "SL":
+                slvt[master] += 1
         if not counts:
             print(f"vt_report: {path} holds no cell of the kit", file=sys.stderr)
             status = max(status, 2)
             continue
-        level = arguments.level or path.parent.name
-        print(f"{level:<12} {counts['RVT']:>8} {counts['LVT']:>8} {counts['SLVT']:>6} {counts['SRAM-Vt']:>8} {sum(other.values()):>7}  {path}")
-        if other:
-            print("    other cells (macros, blocks, vias): " + ", ".join(f"{name} {count}" for name, count in sorted(other.items())))
-        if counts["SLVT"]:
-            bad = sorted({master for master in masters if master.endswith("_ASAP7_75t_SL")})
-            print(f"vt_report: {path} holds {counts['SLVT']} SLVT instances: {', '.join(bad[:10])}", file=sys.stderr)
+
+        print_table(arguments.level or path.parent.name, path, counts, other)
+        if slvt:
+            named = ", ".join(f"{master} {count}" for master, count in sorted(slvt.items())[:10])
+            print(f"vt_report: {path} holds {sum(slvt.values())} SLVT instances: {named}", file=sys.stderr)
             status = max(status, 1)
     return status
 
