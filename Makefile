@@ -187,15 +187,20 @@ $(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS
 
 build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
 
+# Release 1.1: the ECO on the 1.0 top, and the folder of links that
+# presents it as the release's top
+include eco/eco.mk
+
 # Hand-off for chip integration
 # Views of the top are written from its final database with the parasitics
 # of the sign-off run that judged it, each corner in a session of its own,
 # and the boundary SDC for each mode and corner from the block's own
 # constraints. build/handoff/ is then laid out afresh with its manifest.
+# HANDOFF_BUILD is the folder that holds the release's levels (eco/eco.mk).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
-TOP_VIEWS := $(BUILD)/moshi_osp/views
-TOP_PARASITICS := $(BUILD)/signoff/moshi_osp/parasitics/SS.spef
+TOP_VIEWS := $(HANDOFF_BUILD)/moshi_osp/views
+TOP_PARASITICS := $(HANDOFF_BUILD)/signoff/moshi_osp/parasitics/SS.spef
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Names of the sign-off runs for the manifest, such as "osp_chan=S22 moshi_osp=S23"
@@ -204,44 +209,44 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/moshi_osp.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/moshi_osp_$(corner).lib $(TOP_VIEWS)/moshi_osp_$(corner).arrival)
 BOUNDARY_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(TOP_VIEWS)/moshi_osp_$(mode)_$(corner).boundary.sdc))
-HANDOFF_INPUTS = $(shell python3 scripts/handoff.py --build $(BUILD) --inputs)
+HANDOFF_INPUTS = $(shell python3 scripts/handoff.py --build $(HANDOFF_BUILD) --inputs)
 HANDOFF_CHECK_CORNERS := ss ff
 
-$(BUILD)/moshi_osp/views.md5: $(BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) flow/top_views.tcl \
+$(HANDOFF_BUILD)/moshi_osp/views.md5: $(HANDOFF_BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) flow/top_views.tcl \
     $(LAYOUT_COMMON) $(LEVEL_INPUTS_moshi_osp) content_stamp_check
 	$(call content_stamp,echo '$(LAYOUT_RUN) final'; \
-	  md5sum flow/top_views.tcl $(BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) $(LAYOUT_COMMON) $(LEVEL_INPUTS_moshi_osp))
+	  md5sum flow/top_views.tcl $(HANDOFF_BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) $(LAYOUT_COMMON) $(LEVEL_INPUTS_moshi_osp))
 
-$(TOP_VIEWS)/moshi_osp_%.lib: $(BUILD)/moshi_osp/views.md5
+$(TOP_VIEWS)/moshi_osp_%.lib: $(HANDOFF_BUILD)/moshi_osp/views.md5
 	@mkdir -p $(TOP_VIEWS)
-	LEVEL=moshi_osp CORNER=$* STAGE=final PARASITICS=$(TOP_PARASITICS) $(LAYOUT_RUN) flow/top_views.tcl \
+	BUILD_ROOT=$(HANDOFF_BUILD) LEVEL=moshi_osp CORNER=$* STAGE=final PARASITICS=$(TOP_PARASITICS) $(LAYOUT_RUN) flow/top_views.tcl \
 	  > $(TOP_VIEWS)/views_$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_$*.log; exit 1; }
 
 $(TOP_VIEWS)/moshi_osp_%.arrival: $(TOP_VIEWS)/moshi_osp_%.lib ;
 $(TOP_VIEWS)/moshi_osp.lef: $(TOP_VIEWS)/moshi_osp_ss.lib ;
 
-$(TOP_VIEWS)/boundary.md5: $(TOP_VIEW_FILES) $(BUILD)/moshi_osp/final.v flow/boundary_sdc.tcl \
+$(TOP_VIEWS)/boundary.md5: $(TOP_VIEW_FILES) $(HANDOFF_BUILD)/moshi_osp/final.v flow/boundary_sdc.tcl \
     flow/boundary_wrapper.tcl constraints/moshi_osp.sdc build/lib/library.mk content_stamp_check
-	$(call content_stamp,echo '$(LAYOUT_RUN)'; md5sum $(TOP_VIEW_FILES) $(BUILD)/moshi_osp/final.v \
+	$(call content_stamp,echo '$(LAYOUT_RUN)'; md5sum $(TOP_VIEW_FILES) $(HANDOFF_BUILD)/moshi_osp/final.v \
 	  flow/boundary_sdc.tcl flow/boundary_wrapper.tcl constraints/moshi_osp.sdc build/lib/library.mk)
 
 $(BOUNDARY_SDC) $(TOP_VIEWS)/moshi_osp_boundary.v &: $(TOP_VIEWS)/boundary.md5
 	@for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "boundary SDC $$mode $$corner"; \
-	    LEVEL=moshi_osp OSP_MODE=$$mode CORNER=$$corner $(LAYOUT_RUN) flow/boundary_sdc.tcl \
+	    BUILD_ROOT=$(HANDOFF_BUILD) LEVEL=moshi_osp OSP_MODE=$$mode CORNER=$$corner $(LAYOUT_RUN) flow/boundary_sdc.tcl \
 	      > $(TOP_VIEWS)/boundary_$${mode}_$$corner.log 2>&1 \
 	      || { tail -30 $(TOP_VIEWS)/boundary_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 
 $(BUILD)/handoff.md5: $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py content_stamp_check
-	$(call content_stamp,echo '$(HANDOFF_RUNS)'; git rev-parse HEAD; \
+	$(call content_stamp,echo '$(RELEASE) $(HANDOFF_RUNS)'; git rev-parse HEAD; \
 	  git status --porcelain | grep -q . && echo modified; \
 	  md5sum $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py)
 
 $(HANDOFF)/MANIFEST.txt: $(BUILD)/handoff.md5
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS))
+	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF) --release $(RELEASE) $(addprefix --run ,$(HANDOFF_RUNS))
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	@head -5 $(HANDOFF)/MANIFEST.txt
@@ -254,15 +259,15 @@ check-handoff: $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_CHECK)
 	@failed=0; \
 	for corner in $(HANDOFF_CHECK_CORNERS); do \
-	  LEVEL=moshi_osp CORNER=$$corner HANDOFF=$(HANDOFF) OUT=$(HANDOFF_CHECK)/model_ports_$$corner.tsv \
+	  BUILD_ROOT=$(HANDOFF_BUILD) LEVEL=moshi_osp CORNER=$$corner HANDOFF=$(HANDOFF) OUT=$(HANDOFF_CHECK)/model_ports_$$corner.tsv \
 	    $(LAYOUT_RUN) scripts/model_port_slack.tcl > $(HANDOFF_CHECK)/model_ports_$$corner.log 2>&1 \
 	    || { grep "model port slack" $(HANDOFF_CHECK)/model_ports_$$corner.log || tail -20 $(HANDOFF_CHECK)/model_ports_$$corner.log; failed=1; }; \
 	done; \
 	python3 scripts/handoff_timing.py --out $(HANDOFF_CHECK)/model_timing.txt \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/model_ports_$(corner).tsv \
-	    $(BUILD)/signoff/moshi_osp/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
+	    $(HANDOFF_BUILD)/signoff/moshi_osp/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
 	for level in $(LEVELS); do \
-	  LEVEL=$$level LEF=$(HANDOFF)/lef/$$level.lef NETLIST=$(HANDOFF)/netlist/$$level.v DEF=$(BUILD)/$$level/final.def \
+	  LEVEL=$$level LEF=$(HANDOFF)/lef/$$level.lef NETLIST=$(HANDOFF)/netlist/$$level.v DEF=$(HANDOFF_BUILD)/$$level/final.def \
 	    TABLE=$(HANDOFF_CHECK)/pins_$$level.txt $(OPENROAD) -exit -no_init scripts/lef_pin_check.tcl \
 	    > $(HANDOFF_CHECK)/lef_pins_$$level.log 2>&1 || failed=1; \
 	  grep "^lef pin check" $(HANDOFF_CHECK)/lef_pins_$$level.log || { tail -20 $(HANDOFF_CHECK)/lef_pins_$$level.log; failed=1; }; \
@@ -275,7 +280,8 @@ test-handoff-pins: $(HANDOFF)/MANIFEST.txt
 	OPENROAD=$(OPENROAD) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK)/tests tests/cases/lef_pin_swap.sh
 
 test-handoff-timing:
-	HANDOFF_CHECK=$(HANDOFF_CHECK) tests/cases/handoff_timing_shift.sh
+	HANDOFF_CHECK=$(HANDOFF_CHECK) SIGNOFF_TSV=$(HANDOFF_BUILD)/signoff/moshi_osp/timing/func/SS/sta.tsv \
+	  tests/cases/handoff_timing_shift.sh
 
 # CI: the partition through global placement and scan stitch, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal

@@ -29,8 +29,11 @@ signoff_step() {
   step "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
 }
 
-# Coverage joins the function checks from RTL freeze on.
-signoff_step top-function signoff/moshi_osp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
+# Coverage joins the function checks from RTL freeze on. The top is release
+# 1.1's: release 1.0's sources with the ECO's patch, in a copy under build/.
+step release-sources make eco-src
+signoff_step top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/ci/signoff_top
 signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_partition
 step partition-flow make ci-flow
 step floorplan-check-refuses make test-floorplan-check
@@ -38,8 +41,9 @@ step scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-c
   CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
 step partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
 signoff_step partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def --out build/ci/early_partition
-step top-synthesis make synth-moshi_osp PARTITION_LIB=
-signoff_step top-early signoff/moshi_osp.toml --early build/moshi_osp/1_synth.v --out build/ci/early_top
+step top-synthesis make eco-synth PARTITION_LIB=
+signoff_step top-early signoff/moshi_osp_cfg_reload.toml --early build/moshi_osp_cfg_reload/synth/1_synth.v \
+  --out build/ci/early_top
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

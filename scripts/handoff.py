@@ -55,6 +55,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def judged_path(build, source):
+    """The path under which a sign-off run names a file of the release folder.
+
+    A level of the release folder may be a link to another level's build
+    folder, such as the ECO top's, which sign-off judged under that name.
+    """
+    if not source.startswith(f"{build}/"):
+        return source
+    level, _, rest = source[len(build) + 1:].partition("/")
+    link = Path(build) / level
+    if link.is_symlink():
+        level = Path(os.readlink(link)).name
+    return f"build/{level}/{rest}"
+
+
 def run(command, output):
     result = subprocess.run(command, capture_output=True, text=True)
     Path(output).write_text(result.stdout + result.stderr)
@@ -85,6 +100,7 @@ def main():
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                         help="name of the sign-off run in build/signoff/LEVEL")
+    parser.add_argument("--release", default="", help="release name for the manifest, such as 1.1")
     parser.add_argument("--inputs", action="store_true", help="print the input files and stop")
     arguments = parser.parse_args()
     build = arguments.build
@@ -114,7 +130,7 @@ def main():
     # The parasitics must come from the run that judged this layout.
     for level in LEVELS:
         path, report = reports[level]
-        judged = report["inputs"].get(f"build/{level}/final.def")
+        judged = report["inputs"].get(judged_path(build, f"{build}/{level}/final.def"))
         if judged != sha256(f"{build}/{level}/final.def"):
             sys.exit(f"handoff: {build}/{level}/final.def is not the layout that {path} judged")
 
@@ -166,6 +182,7 @@ def main():
     lines = [
         "Moshi-OSP hand-off for chip integration. This file is written by scripts/handoff.py (make handoff); do not edit it.",
         "",
+        f"release    {arguments.release or 'unnamed'}",
         f"commit     {head} ({state})",
     ]
     for level in LEVELS:
@@ -207,7 +224,7 @@ def main():
         digest = sha256(path)
         source = origin.get(place, "")
         runs = [run_names.get(level, level) for level, judged_digest
-                in judged.get(source.replace(f"{build}/", "build/", 1), []) if judged_digest == digest]
+                in judged.get(judged_path(build, source), []) if judged_digest == digest]
         runs += [run_names.get(level, level) for level in LEVELS
                  if source.startswith(f"{build}/signoff/{level}/")]
         note = source + (f", of sign-off run {' and '.join(sorted(set(runs)))}" if runs else "")
