@@ -144,8 +144,9 @@ reset        domain    what it does alone
 ``rst_n``    ``clk``   drops all work in flight (queued descriptors, slots, staged
                        data, retention entries) with no release. The buffer
                        manager and the four FICs must be reset with it.
-``presetn``  ``pclk``  resets the APB registers only. Traffic goes on unchanged
-                       and the channels keep their loaded configuration.
+``presetn``  ``pclk``  resets the APB registers. Traffic goes on, and every
+                       channel loads the reset value 0x3 at its next wordline
+                       boundary, as ``CHn_CFG`` then reads.
 ===========  ========  ==============================================================
 
 Both resets are active low, asynchronous at the pins, and pass through a
@@ -153,9 +154,10 @@ two-flop synchronizer of their own domain. Every register has a synchronous
 reset because the ASAP7 scan flops have no asynchronous pin, so the clock
 must run while a reset is held. At power-up the testbench holds both resets
 from the start with both clocks running and releases ``rst_n`` first, and
-the interface specification sets no order. A ``CHn_CFG`` write should wait
-until both domains are out of reset, because ``rst_n`` drops a
-configuration write in flight. The cycles in which each domain is in
+the interface specification sets no order. After either reset, and once
+the loads in flight have completed, each channel runs with the value that
+its ``CHn_CFG`` reads, so a write made during or just before a reset is not
+lost. The cycles in which each domain is in
 reset, what its ports show meanwhile and the first access after it are
 given in the interface specification, section Resets.
 
@@ -282,13 +284,32 @@ estimates:
   of both levels' netlists with sign-off parasitics (F3) passed in both
   modes at SS, TT and FF.
 
+Release 1.1
+-----------
+
+Release 1.1 changes behaviour only. After either reset alone, or both, and
+once the loads in flight have completed, every channel runs with the value
+that its ``CHn_CFG`` reads (interface specification, Configuration and
+status registers, and Resets). In release 1.0 a channel went back to 0x3
+after ``rst_n`` while ``CHn_CFG`` kept the written value, and ``CHn_CFG``
+read 0x3 after ``presetn`` while the channel kept its value. Firmware that
+rewrote ``CHn_CFG`` after each reset works with both releases.
+
+The change is an ECO on the routed 1.0 top, with the partition unchanged.
+The ports, pin shapes, pin order, outline, supply pins and the place of
+every 1.0 cell are those of release 1.0, and so are the port budgets. The
+top's ``clk`` chain 16 now has 832 flops and its ``pclk`` chain 20 has 562,
+both of true polarity. The top's Liberty models are written again from the
+ECO's database, since three flops and their paths are new.
+
 Hand-off
 --------
 
 ``make handoff`` builds the files below into ``build/handoff/`` from the
-final databases of the sign-off build and the committed files. Its
-manifest gives each file's size, SHA-256, the commit and the sign-off run
-that it comes from.
+final databases of the sign-off build and the committed files, for release
+1.1 with the ECO's top (``make handoff RELEASE=1.0`` takes the 1.0 top).
+Its manifest gives the release, each file's size, SHA-256, the commit and
+the sign-off run that it comes from.
 
 =============  ==============================================================
 view           content
@@ -343,26 +364,26 @@ Figures
 -------
 
 These figures change with the layout, and each names the run that measured
-it. S24 and S25 are the partition's and the top's whole sign-off runs in
-one ``make signoff`` of commit ``6047869``, and F3 the flat timing of the
-same run.
+it. S34 and S35 are the whole sign-off runs of the partition and of the top
+of release 1.1 in one ``make signoff`` of the release commit, and F6 the
+flat timing of the same run.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, top (by views)    +75.4 ps                               S25
-hold slack at FF, top                        +10.5 ps                               S25
-``clk`` setup slack at SS, partition         +126.7 ps                              S24
-hold slack at FF, partition                  +9.6 ps                                S24
-flat timing, ``func``                        setup +88.5 ps at SS, hold +9.7 ps     F3
+``clk`` setup slack at SS, top (by views)    +75.4 ps                               S35
+hold slack at FF, top                        +10.6 ps                               S35
+``clk`` setup slack at SS, partition         +126.7 ps                              S34
+hold slack at FF, partition                  +9.6 ps                                S34
+flat timing, ``func``                        setup +88.6 ps at SS, hold +9.7 ps     F6
                                              at FF
-static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S25
-static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S24
-power with the workload's activity           99.4 mW block, 21.9 mW partition       S25, S24
-mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S25
-mean ``clk`` arrival, partition registers    262 ps SS                              S24
-scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S24
-scan chains of the top                       831, 830, 830 and 830 (``clk``),       S25
-                                             560 (``pclk``)
-cells, partition and top's own               23,824 and 16,233                      S24, S25
+static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S35
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S34
+power with the workload's activity           99.4 mW block, 21.9 mW partition       S35, S34
+mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S35
+mean ``clk`` arrival, partition registers    262 ps SS                              S34
+scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S34
+scan chains of the top                       832, 830, 830 and 830 (``clk``),       S35
+                                             562 (``pclk``)
+cells, partition and top's own               23,824 and 16,274                      S34, S35
 ===========================================  =====================================  ========

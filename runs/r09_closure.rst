@@ -230,7 +230,7 @@ final pictures of this build (``make picture-LEVEL``), scaled with
 ImageMagick.
 
 The CI script, now with coverage at both levels and the partition's
-mutants, passed all nine steps in a fresh clone of ``v1.0`` with an empty
+mutants, passed all nine steps in a fresh clone of ``11413f5`` (release 1.0) with an empty
 home folder in 33.5 minutes (top function checks 696 s, partition 909 s).
 
 Not run on this layout: ``make model`` in full (three of its checks were),

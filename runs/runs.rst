@@ -8,9 +8,11 @@ unless the row is a sign-off run. Records: ``r01_first_synthesis``
 (B and S runs of the partition), ``r04_top_backend`` (T and S runs of the
 top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
 freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
-``r08_handoff_views`` (the hand-off, H1) and ``r09_closure`` (S22 to S25,
-D1 to D5, F3, H2). B9 and T8 are the layouts of ``d717641`` with the
-changes of ``76c7c1e``. Excerpts of the sign-off reports are in
+``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
+D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S35, E1, F4 to F6,
+H3 to H5). B9 and T8 are the layouts of ``d717641`` with the
+changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
+below the table. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
 .. list-table::
@@ -427,7 +429,194 @@ changes of ``76c7c1e``. Excerpts of the sign-off reports are in
      -
      -
      - 82,727 die
+   * - S26
+     - ``osp_chan``
+     - release 1.0: ``make signoff`` of a fresh clone of ``11413f5``
+     - sign-off, PASS (record 16 of 16)
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S27
+     - ``moshi_osp``
+     - the same ``make signoff``
+     - sign-off, PASS (record 17 of 17), 20 of 20 steps
+     - +75.4
+     - 0
+     - +10.5
+     - 0
+     - 0 judged
+     - 82,727 die
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
-and area).
+and area).   * - S28
+     - ``osp_chan``
+     - release 1.0 rebuilt by ``make all`` (``11413f5``)
+     - sign-off, PASS
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S29
+     - ``moshi_osp``
+     - release 1.0 rebuilt, as S28
+     - ``--only slack,clocks,electrical``, PASS (before the ECO)
+     - +75.4
+     - 0
+     - +10.5
+     -
+     -
+     - 82,727 die
+   * - E1
+     - ``moshi_osp_cfg_reload``
+     - the 1.0 top of S29 with the ECO of release 1.1
+     - ECO routed, 17 cells added, 43 nets routed again
+     - +77.1
+     - 0
+     - +11.3
+     -
+     - 0 router
+     - 82,727 die
+   * - S30
+     - ``moshi_osp_cfg_reload``
+     - E1, first names of the ECO's OR gates
+     - sign-off, stopped after 20 checks: ``power`` and ``ir`` could not
+       read the parasitics of instances named like bus bits; ``slack``
+       passed 36 of 36 (figures not kept)
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - S31
+     - ``moshi_osp_cfg_reload``
+     - E1 with plain names (``3f5c1ab``)
+     - sign-off, PASS, ``--record``; goals 17 cells added (24), 46 nets
+       routed again (65)
+     - +75.4
+     - 0
+     - +10.6
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F4
+     - both, flat
+     - S28 and S31 parasitics
+     - flat timing, pass
+     - +88.6
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - H3
+     - ``moshi_osp_cfg_reload``
+     - E1, views from S28 and S31
+     - hand-off of release 1.1, model within 4.2 ps of S31 at every port
+       group, LEF pins 14 of 14
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - S32
+     - ``osp_chan``
+     - ``make signoff`` of a fresh clone of ``eb37154``
+     - sign-off, PASS (record 16 of 16)
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S33
+     - ``moshi_osp_cfg_reload``
+     - the same ``make signoff``; 20 of 21 steps, the hand-off timing
+       refusal test failed
+     - sign-off, PASS (record 17 of 17), mutants 29 of 30
+     - +75.4
+     - 0
+     - +10.6
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F5
+     - both, flat
+     - S32 and S33 parasitics
+     - flat timing, pass
+     - +88.6
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - H4
+     - ``moshi_osp_cfg_reload``
+     - E1, views from S32 and S33
+     - hand-off of release 1.1 and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - S34
+     - ``osp_chan``
+     - release 1.1: ``make signoff`` of a fresh clone of ``fd46c5f``
+     - sign-off, PASS (record 16 of 16)
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S35
+     - ``moshi_osp_cfg_reload``
+     - the same ``make signoff``, 21 of 21 steps passed
+     - sign-off, PASS (record 17 of 17)
+     - +75.4
+     - 0
+     - +10.6
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F6
+     - both, flat
+     - S34 and S35 parasitics
+     - flat timing, pass
+     - +88.6
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - H5
+     - ``moshi_osp_cfg_reload``
+     - E1, views from S34 and S35
+     - hand-off of release 1.1 and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+
+S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
+with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
+Every step passed, 20 of 20: the build (390 s), ``osp_chan`` (28 checks
+passed, 1,459 s), ``moshi_osp`` (29 passed, 2,971 s), the Vt report, the
+floorplan and scan targets, scan shift, the reset checks, flat timing
+(``func`` setup +88.5 ps at SS, hold +9.7 ps at FF), ``make handoff``,
+``make check-handoff`` and the six refusal tests, the corrected hand-off
+timing test among them. Power was 21.924 mW a partition and 99.414 mW the
+block. ``lock`` was N/A in both runs, because that clone had no lock folder
+beside it. Every figure equals S24, S25 and F3, so release 1.0 is
+``11413f5``, whose code equals ``cf26465``. The run's logs and digests were
+not kept in ``runs/``.

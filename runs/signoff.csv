@@ -14,6 +14,21 @@ moshi_osp,setup_slack_ns,0.075408
 moshi_osp,synth_cells,16259
 moshi_osp,timed_endpoints,18366
 moshi_osp,wire_length_um,314746
+moshi_osp_cfg_reload,bench_page_cycles,4096
+moshi_osp_cfg_reload,bench_release_latency_cycles,5
+moshi_osp_cfg_reload,cell_area_um2,3839.06
+moshi_osp_cfg_reload,core_area_um2,81418.3
+moshi_osp_cfg_reload,die_area_um2,82727.2
+moshi_osp_cfg_reload,excepted_endpoints,2048
+moshi_osp_cfg_reload,exceptions,12
+moshi_osp_cfg_reload,hold_slack_ns,0.010555
+moshi_osp_cfg_reload,max_delays_ns,1.25
+moshi_osp_cfg_reload,period_ns,1.25
+moshi_osp_cfg_reload,power_mw,99.4162
+moshi_osp_cfg_reload,setup_slack_ns,0.075423
+moshi_osp_cfg_reload,synth_cells,16300
+moshi_osp_cfg_reload,timed_endpoints,18378
+moshi_osp_cfg_reload,wire_length_um,314919
 osp_chan,bench_page_cycles,4096
 osp_chan,bench_release_latency_cycles,5
 osp_chan,cell_area_um2,4196.39
