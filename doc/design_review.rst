@@ -238,7 +238,7 @@ that covers it exists and passes.
        new two-stage synchronizer for the reload request. The interface
        states the outcome and the bound on a load in flight.
      - bench run ``config_resets``, which fails on release 1.0; sign-off
-       run S35 (crossings)
+       run S37 (crossings)
      - closed
    * - DR-22
      - Release 1.1: a ``CHn_CFG`` write that is waiting when the reload

@@ -364,26 +364,26 @@ Figures
 -------
 
 These figures change with the layout, and each names the run that measured
-it. S34 and S35 are the whole sign-off runs of the partition and of the top
-of release 1.1 in one ``make signoff`` of the release commit, and F6 the
+it. S36 and S37 are the whole sign-off runs of the partition and of the top
+of release 1.1 in one ``make signoff`` of the release commit, and F7 the
 flat timing of the same run.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, top (by views)    +75.4 ps                               S35
-hold slack at FF, top                        +10.6 ps                               S35
-``clk`` setup slack at SS, partition         +126.7 ps                              S34
-hold slack at FF, partition                  +9.6 ps                                S34
-flat timing, ``func``                        setup +88.6 ps at SS, hold +9.7 ps     F6
+``clk`` setup slack at SS, top (by views)    +75.4 ps                               S37
+hold slack at FF, top                        +10.6 ps                               S37
+``clk`` setup slack at SS, partition         +126.7 ps                              S36
+hold slack at FF, partition                  +9.6 ps                                S36
+flat timing, ``func``                        setup +88.6 ps at SS, hold +9.7 ps     F7
                                              at FF
-static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S35
-static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S34
-power with the workload's activity           99.4 mW block, 21.9 mW partition       S35, S34
-mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S35
-mean ``clk`` arrival, partition registers    262 ps SS                              S34
-scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S34
-scan chains of the top                       832, 830, 830 and 830 (``clk``),       S35
+static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S37
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S36
+power with the workload's activity           99.4 mW block, 21.9 mW partition       S37, S36
+mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S37
+mean ``clk`` arrival, partition registers    262 ps SS                              S36
+scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S36
+scan chains of the top                       832, 830, 830 and 830 (``clk``),       S37
                                              562 (``pclk``)
-cells, partition and top's own               23,824 and 16,274                      S34, S35
+cells, partition and top's own               23,824 and 16,274                      S36, S37
 ===========================================  =====================================  ========

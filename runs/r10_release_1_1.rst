@@ -265,25 +265,49 @@ ECO's synthesis had an empty command when no partition view is given
 (``syntax error near unexpected token ';'``). With the fix (``dca7f0e``)
 both passed in that clone. The whole CI was not run again.
 
-The release run: one ``make signoff`` of a fresh clone of ``fd46c5f`` in
-the same way. The build took 452 s and gave the three DEF digests above
-again. The partition (S34, 1,686 s) and the ECO top (S35, 2,638 s) each
-ended SIGNOFF PASS, the top with 31 checks passed and its record compared,
-17 of 17 figures within bound::
+A ``make signoff`` of a fresh clone of ``fd46c5f`` then passed all 21
+steps, with the partition (S34, 1,686 s) and the ECO top (S35, 2,638 s)
+each SIGNOFF PASS and the figures of S32 and S33. That commit is not in
+this history. The same change was committed again on release 1.0
+(``bd557c3`` to ``df55adc``, with the run records in ``f731c3f``), and
+the release run was made again on a new machine.
 
+The release run: one ``make signoff`` of a fresh clone of ``f731c3f``
+(``build/`` a link to an empty cache folder, ``SIGNOFF_JOBS=8``,
+``SIGNOFF_RUNS="osp_chan=S36 moshi_osp=S37"``). The build took 560 s and
+gave the three DEF digests above, so release 1.0's DEFs rebuild to the
+digests of its release run on this machine too::
+
+    b8646e995c477bdfe123536b375a4568  build/osp_chan/final.def
+    df5546748b2e68a891ffc03ea6c5c959  build/moshi_osp/final.def
+    07b80f744f8709d0dba0e696c9594e1d  build/moshi_osp_cfg_reload/final.def
+
+The partition (S36, 2,211 s, with CI beside it) and the ECO top (S37,
+4,141 s) each ended SIGNOFF PASS, every figure
+equal to S34 and S35, the top with 31 checks passed and its record
+compared, 17 of 17 figures within bound::
+
+    PASS  frozen       ports, pins, pin_order, outline, placement: 0 changes
+                       (cells_added 17, cells_moved 0, nets_rerouted 46)
     PASS  goals        5 of 5 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS moshi_osp_cfg_reload: 31 passed; not applicable: antenna, rebuilt, faults
 
-All 21 steps passed, the own checks on the ECO top (equivalence, Vt report
-with no SLVT cell, scan shift, reset checks, flat timing F6) and the
-hand-off H5 with its checks and the six refusal tests among them. The
-manifest of H5 names release 1.1, commit ``fd46c5f`` (clean) and runs S34
-and S35. Report excerpts are in ``runs/signoff/`` (``osp_chan_s34``,
-``moshi_osp_cfg_reload_s35``, ``flat_timing_f6``) and the Vt report in
-``runs/vt_report.txt``. CI passed all 10 steps in a fresh clone of
-``fd46c5f`` with an empty home folder, run beside this ``make signoff``.
-The 1.0 top's whole run was not part of it (``SIGNOFF_TOP_1_0=1`` adds it).
+The ``frozen`` lines sum up that check's items and figures in the run's
+``report.json``, and the other lines are copied from its log. All 21 steps passed, the own checks on the ECO top
+(equivalence, Vt report with no SLVT cell, scan shift, reset checks, flat
+timing F7) and the hand-off H6 with its checks and the six refusal tests
+among them. The manifest of H6 names release 1.1, commit ``f731c3f``
+(clean) and runs S36 and S37. Report excerpts are in ``runs/signoff/``
+(``osp_chan_s36``, ``moshi_osp_cfg_reload_s37``, ``flat_timing_f7``) and
+the Vt report in ``runs/vt_report.txt``. The 1.0 top's whole run was not
+part of it (``SIGNOFF_TOP_1_0=1`` adds it).
+
+CI ran in a fresh clone of ``f731c3f`` beside this ``make signoff``, as a
+landing runs it (``CI=true``, no standard input, an empty home folder, a
+copy of the lock folder without write bits beside the clone). All 10 steps
+passed in 2,489 s, the top's function checks 944 s and the partition's
+1,085 s of it.
 
 Fill taken out
 --------------

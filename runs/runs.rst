@@ -9,8 +9,8 @@ unless the row is a sign-off run. Records: ``r01_first_synthesis``
 top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
 freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
-D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S35, E1, F4 to F6,
-H3 to H5). B9 and T8 are the layouts of ``d717641`` with the
+D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
+H3 to H6). B9 and T8 are the layouts of ``d717641`` with the
 changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
 below the table. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
@@ -569,7 +569,8 @@ and area).   * - S28
      - 82,727 die
    * - S34
      - ``osp_chan``
-     - release 1.1: ``make signoff`` of a fresh clone of ``fd46c5f``
+     - ``make signoff`` of a fresh clone of ``fd46c5f``, a commit of
+       release 1.1's change that is not in this history
      - sign-off, PASS (record 16 of 16)
      - +126.7
      - 0
@@ -600,6 +601,46 @@ and area).   * - S28
    * - H5
      - ``moshi_osp_cfg_reload``
      - E1, views from S34 and S35
+     - hand-off of release 1.1 and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - S36
+     - ``osp_chan``
+     - release 1.1: ``make signoff`` of a fresh clone of ``f731c3f``
+     - sign-off, PASS (record 16 of 16)
+     - +126.7
+     - 0
+     - +9.6
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S37
+     - ``moshi_osp_cfg_reload``
+     - the same ``make signoff``, 21 of 21 steps passed
+     - sign-off, PASS (record 17 of 17)
+     - +75.4
+     - 0
+     - +10.6
+     - 0
+     - 0 judged
+     - 82,727 die
+   * - F7
+     - both, flat
+     - S36 and S37 parasitics
+     - flat timing, pass
+     - +88.6
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - H6
+     - ``moshi_osp_cfg_reload``
+     - E1, views from S36 and S37
      - hand-off of release 1.1 and its checks, pass
      -
      -
