@@ -303,11 +303,24 @@ among them. The manifest of H6 names release 1.1, commit ``f731c3f``
 the Vt report in ``runs/vt_report.txt``. The 1.0 top's whole run was not
 part of it (``SIGNOFF_TOP_1_0=1`` adds it).
 
+The DRC of S37 ran on 173 of the die's 861 windows, which the check
+draws itself. Its list of markers (``drc/violations.txt``, 167,762 markers
+in the 13 rules that stock blocks break too) was read against the ECO's 17
+cells in ``final.def``: each of them has a stock marker within 2.5 um, so
+the deck ran over the ECO's area, and no marker there was judged. The
+router reported no violation after the ECO's detailed route.
+
 CI ran in a fresh clone of ``f731c3f`` beside this ``make signoff``, as a
 landing runs it (``CI=true``, no standard input, an empty home folder, a
 copy of the lock folder without write bits beside the clone). All 10 steps
 passed in 2,489 s, the top's function checks 944 s and the partition's
 1,085 s of it.
+
+CI then ran the function checks of the two levels side by side (6 jobs
+each) and the other eight steps after them. In a fresh clone of
+``c4e7c02`` with that script, in the same way and beside ``make model``,
+all 10 steps passed in 1,496 s (top 895 s and partition 1,091 s side by
+side, then 405 s for the rest), against 2,489 s one after the other.
 
 Fill taken out
 --------------

@@ -1,40 +1,68 @@
 #!/bin/bash
-# Landing checks, in order; each step's log is in build/ci/
+# Landing checks; each step's log is in build/ci/
 set -u
 mkdir -p build/ci
 passed=0
 failed=0
 failures=""
 
-step() {
+# A step writes its verdict and time to build/ci/NAME.result, and report
+# counts it, so that steps can also run side by side.
+run() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > build/ci/$name.log 2>&1; then
+    echo "passed $((SECONDS - start))" > build/ci/$name.result
+  else
+    echo "FAILED $((SECONDS - start))" > build/ci/$name.result
+  fi
+}
+
+report() {
+  local name=$1
+  local verdict seconds
+  read -r verdict seconds < build/ci/$name.result
+  echo "ci: $name $verdict in $seconds s"
+  if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "ci: $name FAILED in $((SECONDS - start)) s"
     tail -25 build/ci/$name.log
   fi
 }
 
+step() {
+  run "$@"
+  report "$1"
+}
+
 # A partial sign-off run passes only on SIGNOFF PARTIAL, which means that
 # nothing it ran failed.
-signoff_step() {
+signoff_run() {
   local name=$1
   shift
-  step "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
+  run "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
+}
+
+signoff_step() {
+  signoff_run "$@"
+  report "$1"
 }
 
 # Coverage joins the function checks from RTL freeze on. The top is release
 # 1.1's: release 1.0's sources with the ECO's patch, in a copy under build/.
+# The function checks of both levels run side by side, 6 jobs each.
 step release-sources make eco-src
-signoff_step top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/ci/signoff_top
-signoff_step partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_partition
+signoff_run top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/ci/signoff_top &
+signoff_run partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/ci/signoff_partition &
+wait
+report top-function
+report partition-function
+
 step partition-flow make ci-flow
 step floorplan-check-refuses make test-floorplan-check
 step scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-check reset-check-rtl \
