@@ -323,7 +323,7 @@ all 10 steps passed in 1,496 s (top 895 s and partition 1,091 s side by
 side, then 405 s for the rest), against 2,489 s one after the other.
 
 ``make model`` ran in full at ``c4e7c02``, the first time since DR-18's
-fix, and every one of its 24 checks gave the expected outcome (16 pass, 8
+fix, and every one of its 24 checks gave the expected outcome (15 pass, 9
 fail with the expected deadlock or assertion) in 1,807 s. The table of
 outcomes in the models' notes (``model/README.rst``) comes from this run.
 
