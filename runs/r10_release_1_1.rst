@@ -321,6 +321,10 @@ each) and the other eight steps after them. In a fresh clone of
 ``c4e7c02`` with that script, in the same way and beside ``make model``,
 all 10 steps passed in 1,496 s (top 895 s and partition 1,091 s side by
 side, then 405 s for the rest), against 2,489 s one after the other.
+The eight flow steps then moved beside the two function checks too, the
+top's on 5 threads, the partition's on 6 and the flow's on 4. In a fresh
+clone of ``9bda674`` with that script, on an otherwise idle machine, all 10
+steps passed in 917 s (top 897 s, partition 911 s, flow steps 443 s).
 
 ``make model`` ran in full at ``c4e7c02``, the first time since DR-18's
 fix, and every one of its 24 checks gave the expected outcome (15 pass, 9

@@ -2,6 +2,7 @@
 # Landing checks; each step's log is in build/ci/
 set -u
 mkdir -p build/ci
+rm -f build/ci/*.result
 passed=0
 failed=0
 failures=""
@@ -46,32 +47,36 @@ signoff_run() {
   run "$name" bash -c "signoff run $* | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'"
 }
 
-signoff_step() {
-  signoff_run "$@"
-  report "$1"
+# The partition through placement, its checks and equivalence, and the early
+# sign-off of both levels, one after the other
+flow_checks() {
+  run partition-flow make ci-flow
+  run floorplan-check-refuses make test-floorplan-check
+  run scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-check reset-check-rtl \
+    CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
+  run partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
+  signoff_run partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def \
+    --out build/ci/early_partition
+  run top-synthesis make eco-synth PARTITION_LIB=
+  signoff_run top-early signoff/moshi_osp_cfg_reload.toml --early build/moshi_osp_cfg_reload/synth/1_synth.v \
+    --out build/ci/early_top
 }
 
 # Coverage joins the function checks from RTL freeze on. The top is release
 # 1.1's: release 1.0's sources with the ECO's patch, in a copy under build/.
-# The function checks of both levels run side by side, 6 jobs each.
+# The function checks of both levels and the flow checks run side by side,
+# on 5, 6 and 4 threads.
 step release-sources make eco-src
-signoff_run top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 6 \
+signoff_run top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out build/ci/signoff_top &
 signoff_run partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/ci/signoff_partition &
+flow_checks &
 wait
-report top-function
-report partition-function
-
-step partition-flow make ci-flow
-step floorplan-check-refuses make test-floorplan-check
-step scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-reset-check reset-check-rtl \
-  CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
-step partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
-signoff_step partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def --out build/ci/early_partition
-step top-synthesis make eco-synth PARTITION_LIB=
-signoff_step top-early signoff/moshi_osp_cfg_reload.toml --early build/moshi_osp_cfg_reload/synth/1_synth.v \
-  --out build/ci/early_top
+for name in top-function partition-function partition-flow floorplan-check-refuses scan-and-reset-checks \
+    partition-equivalence partition-early top-synthesis top-early; do
+  report $name
+done
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
