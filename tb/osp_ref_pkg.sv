@@ -212,6 +212,7 @@ package osp_ref_pkg;
     bit        verify_due;
     bit        verify_sent;
     bit        verify_fail;
+    bit        verify_free;
     bit        eligible;
     bit        timed;
     longint    prog_cyc;
@@ -237,6 +238,7 @@ package osp_ref_pkg;
       verify_due = 0;
       verify_sent = 0;
       verify_fail = 0;
+      verify_free = 0;
       eligible = 0;
       timed = 0;
       prog_cyc = 0;
@@ -276,6 +278,7 @@ package osp_ref_pkg;
     int        hold_until [4];
     bit        enable [4];
     bit        verify_en [4];
+    bit        config_open [4];
     wl_rec     releasing;
     int        outstanding;
     int        eligible_pending;
@@ -325,6 +328,7 @@ package osp_ref_pkg;
         hold_until[c] = 0;
         enable[c] = 1;
         verify_en[c] = 1;
+        config_open[c] = 0;
         open_blocks[c] = 0;
         partial[c] = 0;
         live[c] = 0;
@@ -552,7 +556,7 @@ package osp_ref_pkg;
         return;
       end
       w = wls[key];
-      if (!verify_en[ch]) fail($sformatf("read-verify of %s with verify disabled", key_name(key)));
+      if (!verify_en[ch] && !w.verify_free) fail($sformatf("read-verify of %s with verify disabled", key_name(key)));
       if (!w.verify_due || w.due_cyc >= offer)
         fail($sformatf("read-verify of %s before %s", key_name(key), w.last ? "its program status" : "the next wordline programmed"));
       if (w.verify_sent) fail($sformatf("second read-verify of %s", key_name(key)));
@@ -562,6 +566,10 @@ package osp_ref_pkg;
     function void on_verify_cmd(int ch, int key);
       last_progress = cyc;
       if (!wls.exists(key)) return;
+      if (wls[key].verify_free && wls[key].eligible) begin
+        wls[key].eligible = 0;
+        eligible_pending--;
+      end
       wls[key].verify_sent = 1;
       wls[key].state = WL_VERIFYING;
     endfunction
@@ -582,7 +590,26 @@ package osp_ref_pkg;
     function void make_due(wl_rec w);
       w.verify_due = 1;
       w.due_cyc = cyc;
-      if (!verify_en[w.ch]) make_eligible(w, 0);
+      if (config_open[w.ch]) w.verify_free = 1;
+      else if (!verify_en[w.ch]) make_eligible(w, 0);
+    endfunction
+
+    // While a configuration load may be in flight, a wordline that is due
+    // and not yet verified may be verified or released without one. The
+    // bench opens the window before the write or reset and closes it once
+    // the load has surely completed.
+    function void open_config(int ch);
+      config_open[ch] = 1;
+      foreach (live_keys[ch][k]) begin
+        wl_rec w = wls[k];
+        if (w.verify_due && !w.verify_sent && w.released == 0) w.verify_free = 1;
+      end
+    endfunction
+
+    function void close_config(int ch, logic [1:0] value);
+      config_open[ch] = 0;
+      enable[ch] = value[0];
+      verify_en[ch] = value[1];
     endfunction
 
     // status word as the block samples it at chN_sts
@@ -659,6 +686,10 @@ package osp_ref_pkg;
       end
       w = wls[h.key];
       if (releasing == null) begin
+        if (w.verify_free && !w.eligible && w.verify_due && !w.verify_sent && w.due_cyc < offer) begin
+          make_eligible(w, 0);
+          w.eligible_cyc = w.due_cyc;
+        end
         if (!w.eligible || w.eligible_cyc >= offer)
           fail($sformatf("release of %s before %s", key_name(w.key), verify_en[ch] ? "its verify status" : "it could have been verified"));
         if (w.timed) begin
@@ -717,7 +748,7 @@ package osp_ref_pkg;
         wl_rec w = wls[k];
         if (w.dp != dp) continue;
         if (w.state == WL_OPEN || w.state == WL_COMPLETE) return 0;
-        if (w.verify_due && !w.verify_sent && verify_en[ch]) return 0;
+        if (w.verify_due && !w.verify_sent && (verify_en[ch] || w.verify_free)) return 0;
       end
       return 1;
     endfunction

@@ -263,7 +263,9 @@ module osp_chan
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_q <= 2'b11;
+      // Disabled until the first load, which the top sends after either
+      // reset, so that no offer is taken under a value never written.
+      config_q <= 2'b10;
       holdoff <= '0;
       cfg_ack <= 1'b0;
     end else begin

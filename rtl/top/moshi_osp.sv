@@ -151,6 +151,7 @@ module moshi_osp
   logic [3:0][1:0]  cfg_request_data;
   logic [3:0]       cfg_request_mask;
   logic             cfg_acknowledge;
+  logic             cfg_reload;
   logic             snapshot_request;
   logic             snapshot_acknowledge;
   logic [3:0][26:0] snapshot_status;
@@ -323,6 +324,7 @@ module moshi_osp
     .cfg_request_data     (cfg_request_data),
     .cfg_request_mask     (cfg_request_mask),
     .cfg_acknowledge      (cfg_acknowledge),
+    .cfg_reload           (cfg_reload),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot_status      (snapshot_status),
@@ -338,6 +340,7 @@ module moshi_osp
     .request_data (cfg_request_data),
     .request_mask (cfg_request_mask),
     .acknowledge  (cfg_acknowledge),
+    .reload       (cfg_reload),
     .cfg_valid    (cfg_valid),
     .cfg_data     (cfg_data),
     .cfg_ack      (cfg_ack)

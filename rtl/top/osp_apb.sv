@@ -1,7 +1,9 @@
 // APB3 slave and its registers on pclk. CHn_CFG writes are sent to the clk side by one
 // four-phase request, whose data is loaded a cycle before the request rises and held until
-// the acknowledge has dropped again. The status and counters come back by a continuous
-// snapshot handshake, and read as zero until the first snapshot after a reset.
+// the acknowledge has dropped again. A presetn sends the reset value of every channel, and a
+// reload request from the clk side sends every channel's value again. The status and counters
+// come back by a continuous snapshot handshake, and read as zero until the first snapshot after
+// a reset.
 module osp_apb
   import osp_pkg::*;
 (
@@ -23,6 +25,7 @@ module osp_apb
   output logic [3:0][1:0]  cfg_request_data,
   output logic [3:0]       cfg_request_mask,
   input  logic             cfg_acknowledge,
+  input  logic             cfg_reload,
 
   // status snapshot from the clk side
   output logic             snapshot_request,
@@ -48,6 +51,8 @@ module osp_apb
   logic             cfg_loaded;
   logic             cfg_request_q;
   logic             cfg_start;
+  logic             cfg_reload_sync;
+  logic             cfg_reload_take;
 
   logic             snapshot_acknowledge_sync;
   logic             snapshot_request_q;
@@ -124,16 +129,30 @@ module osp_apb
     .sync_out (cfg_acknowledge_sync)
   );
 
+  osp_sync2 u_cfg_reload_sync (
+    .clk      (pclk),
+    .reset    (reset),
+    .async_in (cfg_reload),
+    .sync_out (cfg_reload_sync)
+  );
+
   assign cfg_start = !cfg_request_q && !cfg_loaded && !cfg_acknowledge_sync
                   && config_pending != 4'd0;
 
+  // A reload marks every channel only between requests, and not when all are
+  // marked already. Its request is still seen high while the request that
+  // answers it starts, which must not mark the channels once more.
+  assign cfg_reload_take = cfg_reload_sync && !cfg_request_q && !cfg_loaded
+                        && !cfg_acknowledge_sync && config_pending != 4'hf;
+
   always_ff @(posedge pclk) begin
     if (reset) begin
-      config_pending <= '0;
+      config_pending <= 4'hf;
       cfg_loaded <= 1'b0;
       cfg_request_q <= 1'b0;
     end else begin
-      config_pending <= (cfg_start ? 4'd0 : config_pending) | config_written;
+      config_pending <= (cfg_start ? 4'd0 : config_pending) | config_written
+                     | {4{cfg_reload_take}};
       cfg_loaded <= cfg_start;
       if (cfg_loaded) begin
         cfg_request_q <= 1'b1;

@@ -13,6 +13,7 @@ module osp_config
   input  logic [3:0][1:0] request_data,
   input  logic [3:0]      request_mask,
   output logic            acknowledge,
+  output logic            reload,
 
   // partitions
   output logic [3:0]      cfg_valid,
@@ -24,6 +25,7 @@ module osp_config
   logic            acknowledge_q;
   logic            capture;
   logic            armed;
+  logic            reload_q;
   logic [3:0]      newest_pending;
   logic [3:0][1:0] newest;
   logic [3:0]      offer_valid;
@@ -54,6 +56,17 @@ module osp_config
   end
 
   assign acknowledge = acknowledge_q;
+
+  // reload request after rst_n
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reload_q <= 1'b1;
+    end else if (capture && request_mask == 4'hf) begin
+      reload_q <= 1'b0;
+    end
+  end
+
+  assign reload = reload_q;
 
   // per-channel offer to the partition
   for (genvar n = 0; n < 4; n++) begin : g_channel
