@@ -187,16 +187,16 @@ $(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS
 
 build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
 
-# Release 1.1: the ECO on the 1.0 top, and the folder of links that
-# presents it as the release's top
-include eco/eco.mk
+# The release that main builds. An older release is built from its own
+# commit (README, Releases).
+RELEASE ?= 1.2
 
 # Hand-off for chip integration
 # Views of the top are written from its final database with the parasitics
 # of the sign-off run that judged it, each corner in a session of its own,
 # and the boundary SDC for each mode and corner from the block's own
 # constraints. build/handoff/ is then laid out afresh with its manifest.
-# HANDOFF_BUILD is the folder that holds the release's levels (eco/eco.mk).
+HANDOFF_BUILD := $(BUILD)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 TOP_VIEWS := $(HANDOFF_BUILD)/moshi_osp/views

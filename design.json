@@ -79,7 +79,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=slots",
-      "+test=faults"
+      "+test=faults",
+      "+test=config_resets"
     ]
   },
   "spec": "doc/interface.rst",

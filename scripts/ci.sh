@@ -57,17 +57,13 @@ flow_checks() {
   run partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
   signoff_run partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def \
     --out build/ci/early_partition
-  run top-synthesis make eco-synth PARTITION_LIB=
-  signoff_run top-early signoff/moshi_osp_cfg_reload.toml --early build/moshi_osp_cfg_reload/synth/1_synth.v \
-    --out build/ci/early_top
+  run top-synthesis make synth-moshi_osp PARTITION_LIB=
+  signoff_run top-early signoff/moshi_osp.toml --early build/moshi_osp/1_synth.v --out build/ci/early_top
 }
 
-# Coverage joins the function checks from RTL freeze on. The top is release
-# 1.1's: release 1.0's sources with the ECO's patch, in a copy under build/.
-# The function checks of both levels and the flow checks run side by side,
-# on 5, 6 and 4 threads.
-step release-sources make eco-src
-signoff_run top-function signoff/moshi_osp_cfg_reload.toml --only lock,design,bench,coverage,mutants -j 5 \
+# Coverage joins the function checks from RTL freeze on. The function checks
+# of both levels and the flow checks run side by side, on 5, 6 and 4 threads.
+signoff_run top-function signoff/moshi_osp.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out build/ci/signoff_top &
 signoff_run partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/ci/signoff_partition &

@@ -33,40 +33,30 @@ level() {
   step "$name" bash -c "signoff run signoff/$name.toml -j $jobs $flags ${!extra:-} | tail -40 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
 
-# Release 1.1: the partition, and the top as the ECO on the routed 1.0 top.
-# SIGNOFF_TOP_1_0=1 also runs the 1.0 top's whole sign-off.
-top=moshi_osp_cfg_reload
-top_build=build/$top
-
-# Layout of both levels, ECO stages included, and the release's ECO
-step build make final-osp_chan views-osp_chan final-moshi_osp eco
+# Layout of both levels, ECO stages included
+step build make final-osp_chan views-osp_chan final-moshi_osp
 
 # One whole run at a time: the partition first, since the top's levels
 # check reads its verdict
 level osp_chan
-if [ "${SIGNOFF_TOP_1_0:-0}" = 1 ]; then
-  level moshi_osp
-fi
-level $top
+level moshi_osp
 
-# Project checks, on the release's top
-step equivalence-eco make equivalence-eco
+# Project checks
+step equivalence-osp_chan make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/final.v
+step equivalence-moshi_osp make equivalence-moshi_osp LATER_NETLIST_moshi_osp=build/moshi_osp/final.v
 step vt-report python3 scripts/vt_report.py build/osp_chan/final.v build/osp_chan/final.gds \
-  $top_build/final.v $top_build/final.gds
+  build/moshi_osp/final.v build/moshi_osp/final.gds
 step targets-osp_chan make check-osp_chan
 step targets-moshi_osp make check-moshi_osp
 step scan-shift-osp_chan make scan-shift-osp_chan
-step scan-shift-moshi_osp make scan-shift-moshi_osp CHECK_NETLIST_moshi_osp=$top_build/final.v \
-  CHECK_CHAINS_moshi_osp=$top_build/6_scan_stitch.chains
-step reset-check-rtl make reset-check-rtl \
-  RTL_FILES="rtl/osp_pkg.sv $(echo rtl/macros/*.sv rtl/common/*.sv rtl/chan/*.sv $top_build/src/rtl/top/*.sv)"
+step scan-shift-moshi_osp make scan-shift-moshi_osp
+step reset-check-rtl make reset-check-rtl
 step reset-check-osp_chan make reset-check-osp_chan
-step reset-check-moshi_osp make reset-check-moshi_osp CHECK_NETLIST_moshi_osp=$top_build/final.v
-step flat-timing make flat-timing TOP_OUT=build/signoff/$top PARTITION_OUT=build/signoff/osp_chan
+step reset-check-moshi_osp make reset-check-moshi_osp
+step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
 
-# Hand-off views of release 1.1 from the judged databases, and their checks.
-# SIGNOFF_RUNS names this run's levels in the manifest, such as
-# "osp_chan=S22 moshi_osp=S23".
+# Hand-off views from the judged databases, and their checks. SIGNOFF_RUNS
+# names this run's levels in the manifest, such as "osp_chan=S22 moshi_osp=S23".
 step handoff make handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 step check-handoff make check-handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 
@@ -74,7 +64,7 @@ step check-handoff make check-handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 step vt-report-refuses tests/cases/vt_report_slvt.sh
 step scan-shift-refuses make test-scan-shift
 step reset-check-refuses make test-reset-check
-step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/$top PARTITION_OUT=build/signoff/osp_chan
+step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
 step handoff-pins-refuses make test-handoff-pins HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 step handoff-timing-refuses make test-handoff-timing
 

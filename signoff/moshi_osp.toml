@@ -117,6 +117,11 @@ scheme = "synchroniser"
 from = ["u_config.acknowledge_q*"]
 reason = "acknowledge of the configuration request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.reload_q*"]
+reason = "reload request of every channel's CHn_CFG after rst_n, held until a request that carries all four channels is captured"
+
 # status snapshot, clk to pclk, and its request
 [[crossing]]
 scheme = "synchroniser"
