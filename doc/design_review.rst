@@ -247,9 +247,10 @@ that covers it exists and passes.
        cycles) later, about 18 ``pclk`` cycles after the reset ends.
      - low
      - No change. The delay is inside the stated bound of 24 ``pclk`` and
-       16 ``clk`` cycles. Folding the reload into the start of a request
-       would change the start logic that every request data and mask
-       register follows, in a change that is made as an ECO.
+       16 ``clk`` cycles. Release 1.2 could fold the reload into the start
+       of a request, but that would change the start logic that every
+       request data and mask register follows, for no gain inside the
+       bound, so the crossing stays as release 1.1 signed it off.
      - bench run ``config_resets`` (a write in the first cycle after
        ``rst_n``)
      - closed, outcome stated
@@ -258,12 +259,15 @@ that covers it exists and passes.
        reload arrives (about 17 ``pclk`` cycles), channel 2 runs with 0x3
        and can accept descriptors.
      - low
-     - No change, the interface states the window. Holding the channel
-       disabled until its first load would need the partition, which
-       release 1.1 leaves as it is.
-     - none; the window is stated, and no bench run sends descriptors
-       inside it
-     - open, outcome stated
+     - Release 1.2. The partition's loaded configuration resets to
+       disabled, so after ``rst_n`` alone or both resets a channel defers
+       every descriptor and starts no wordline until its first load, which
+       the reload of DR-21 sends within the stated bound. A load raises the
+       partition's freed pulse, so the gather offers the deferred
+       descriptors again. The interface states the outcome and the bound.
+     - bench run ``config_window``, which fails on release 1.1;
+       ``osp_chan_edge_tb``
+     - closed
    * - DR-24
      - Power-up with ``rst_n`` released before the ``pclk`` domain has
        reset its request register (the bench's order): the ``clk`` side can
@@ -275,6 +279,54 @@ that covers it exists and passes.
        for both resets at power-up and sets no order.
      - bench (every run starts so); reset check on the RTL
      - closed
+   * - DR-25
+     - Release 1.2: the partition's own bench holds ``cfg_valid`` at 0 and
+       expects an accept 40 cycles after each reset. With a channel that
+       waits for its first load, every offer is deferred, and the
+       partition's bench and gate-level runs fail.
+     - high
+     - The bench loads 0x3 after each reset and waits for the acknowledge,
+       and gains a case in which an offer before the first load is
+       deferred and then accepted once the load has landed.
+     - ``osp_chan_edge_tb``
+     - closed
+   * - DR-26
+     - Release 1.2: an outcome asked after a write or ``presetn`` alone
+       ("no descriptor under the old value") cannot hold. A load lands only
+       at a wordline boundary and a write crosses the synchronizer first,
+       so a channel can run under its previous value for thousands of
+       cycles while ``CHn_CFG`` already reads the new one.
+     - high
+     - The outcome of DR-23 holds after ``rst_n`` alone or both resets.
+       After a write or ``presetn`` alone, the interface's rule for loads
+       in flight stands.
+     - interface, Configuration and Resets; bench run ``config_resets``
+     - closed, outcome stated
+   * - DR-27
+     - Release 1.2: spare flops against the scan stitch. Created after the
+       stitch, they are missing from the placed database that CI checks.
+       With a clock held by a tie cell they stop the stitch and fail the
+       flow's check of unclocked registers, and with a clock they can be
+       taken into a chain.
+     - high
+     - Spares are made after global placement and before the stitch, on a
+       clock net of their domain with their data inputs tied. The stitch,
+       the scan targets and the scan shift leave them out by name and
+       count them.
+     - CI's floorplan check and its refusal test; scan shift check
+     - closed
+   * - DR-28
+     - Release 1.2: a decap budget taken from a whole cycle's charge. A
+       partition cycle draws about 39 pC, which needs about 1.1 nF against
+       a 5% droop, while the partition's free rows hold at most about
+       100 pF.
+     - medium
+     - The need is derived from the charge that on-die capacitance must
+       give at a clock edge, counting idle logic, and capped at the free
+       area. Capacitance and leakage of the kit's decap cells come from a
+       simulation of its cell netlist, as estimates.
+     - decap report of the final stage (plan, Decoupling capacitance)
+     - closed, estimate
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
@@ -282,7 +334,10 @@ exhaustively at small sizes. Rows DR-21 to DR-24 come from the review of
 release 1.1's change against the interface, by a reviewer who had not
 written it and who worked both failing cases, writes in the first cycle
 after each reset and writes that meet each reset, cycle by cycle and in a
-randomized simulation of the configuration crossing.
+randomized simulation of the configuration crossing. Rows DR-25 to DR-28
+come from a review of the plan for release 1.2 (a new base with spare cells
+and decap, with the changes of DR-21 and DR-23 in the sources), and the rows
+after them from the review of that change against the interface.
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of
@@ -299,9 +354,10 @@ corrected here. Every row is closed on the bench of commit ``2f59dab``, whose
 runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
 ``slots`` was added later for the partition's mutant score, the run
 ``faults`` and the partition's own bench with the fixes of DR-18 and the
-outcome of DR-19. Release 1.1 adds ``config_resets`` and corrects the
+outcome of DR-19. Release 1.1 added ``config_resets`` and corrected the
 ``presetn`` cases of ``retention`` and ``bounds`` to its outcome, in the
-patch of its ECO, which the bench of release 1.0 does not hold.
+patch of its ECO. Release 1.2 holds them in the sources and adds
+``config_window``.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +389,8 @@ patch of its ECO, which the bench of release 1.0 does not hold.
        deferred and ``presetn`` alone, with a write just before it and an
        APB write as the first access after it; both resets together. After
        the bound of a load in flight, each channel is checked against the
-       value that ``CHn_CFG`` reads (verify, deferral, starts). Release
-       1.1 only; it fails on release 1.0.
+       value that ``CHn_CFG`` reads (verify, deferral, starts). It fails on
+       release 1.0.
      - DR-21, DR-22, DR-24
    * - ``bounds``
      - On every channel: 40 slots and 128 records filled, a QLC wordline

@@ -542,13 +542,16 @@ staged data and retention entries are dropped with no release. The buffer
 manager and the four FICs must be reset with ``rst_n``: the buffer manager
 sends no beat of an earlier request afterwards, and each FIC drops partial
 pages and returns no status for commands taken before the reset. The
-``CHn_CFG`` registers on the ``pclk`` side keep their value. In reset each
-channel's loaded configuration returns to 0x3, and when the reset ends the
-``clk`` side asks for every ``CHn_CFG`` value again and loads it, so a
-channel runs with 0x3 only while that load is in flight. A channel whose
-``CHn_CFG`` reads 0 can therefore accept descriptors for a short time after
-``rst_n`` (about 20 ``pclk`` cycles at most), until the reload arrives. A write that was
-in flight when ``rst_n`` fell is not lost, since the value that is loaded
+``CHn_CFG`` registers on the ``pclk`` side keep their value. In reset every
+channel is disabled, and when the reset ends the ``clk`` side asks for every
+``CHn_CFG`` value again and loads it. Until that first load has landed a
+channel takes no descriptor and starts no wordline. A channel out of reset
+is between wordlines, so the load lands within the bound above, 24 ``pclk``
+cycles plus 16 ``clk`` cycles after ``rst_n`` rises (after the later rise,
+where both resets were asserted). Descriptors offered meanwhile are
+deferred and stay queued, and the load has them offered again. A channel
+whose ``CHn_CFG`` reads 0 stays disabled throughout. A write that was in
+flight when ``rst_n`` fell is not lost, since the value that is loaded
 again is the one that ``CHn_CFG`` holds.
 
 ``presetn`` alone resets the APB registers, and the ``CHn_CFG`` registers

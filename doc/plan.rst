@@ -146,6 +146,10 @@ write nor a ``presetn`` alone can tear a field or change a running channel
 that its ``CHn_CFG`` reads (DR-21). The ``clk`` side holds a reload request
 from ``rst_n`` until a request that carries all four channels has been
 captured, and the end of ``presetn`` sends the reset value of every channel.
+The partition's loaded value resets to disabled, so after ``rst_n`` a
+channel defers every descriptor and starts no wordline until that first
+load has landed (DR-23). The load raises ``dsc_freed``, which has the gather
+offer the deferred descriptors again.
 The status registers are snapshots taken through the same kind of
 handshake. The register map is in Moshi-OSP interface, Configuration and
 status registers.
