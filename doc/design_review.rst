@@ -262,9 +262,9 @@ that covers it exists and passes.
      - Release 1.2. The partition's loaded configuration resets to
        disabled, so after ``rst_n`` alone or both resets a channel defers
        every descriptor and starts no wordline until its first load, which
-       the reload of DR-21 sends within the stated bound. A load raises the
-       partition's freed pulse, so the gather offers the deferred
-       descriptors again. The interface states the outcome and the bound.
+       the reload of DR-21 sends within the stated bound. The gather offers
+       nothing to a channel after reset until the freed pulse that the load
+       raises (DR-29). The interface states the outcome and the bound.
      - bench run ``config_window``, which fails on release 1.1;
        ``osp_chan_edge_tb``
      - closed
@@ -327,6 +327,32 @@ that covers it exists and passes.
        simulation of its cell netlist, as estimates.
      - decap report of the final stage (plan, Decoupling capacitance)
      - closed, estimate
+   * - DR-29
+     - Release 1.2 with only the partition's reset value changed: after
+       ``rst_n`` the gather offers channel 0 handles 0x100 to 0x108, the
+       channel defers 0x100 to 0x107 before its first load, and 0x108,
+       already on the bus when the load lands, is accepted first. The
+       first descriptors after every reset are thus reordered, and bench
+       run ``faults`` fails, since a TLC bit-page now reaches an empty
+       slot ahead of the wrong-mode page that the FTL sent first.
+     - high
+     - Each gather queue holds a flag that reset clears and its
+       partition's first freed pulse sets, and offers nothing while it is
+       clear. The first load raises that pulse, and nothing else can
+       raise it earlier, so queue order is kept.
+     - bench runs ``faults`` and ``config_window``
+     - closed
+   * - DR-30
+     - Release 1.2: with ``presetn`` held or ``pclk`` stopped after
+       ``rst_n``, no channel is loaded, every descriptor waits, and once a
+       queue holds 64, ``desc_ready`` falls for every channel. In release
+       1.1 the channels ran with 0x3 without ``pclk``.
+     - low
+     - No change. The interface states that the ``pclk`` domain must run
+       and be out of reset for a channel to take descriptors after
+       ``rst_n``.
+     - interface, Resets
+     - closed, outcome stated
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
@@ -336,8 +362,16 @@ written it and who worked both failing cases, writes in the first cycle
 after each reset and writes that meet each reset, cycle by cycle and in a
 randomized simulation of the configuration crossing. Rows DR-25 to DR-28
 come from a review of the plan for release 1.2 (a new base with spare cells
-and decap, with the changes of DR-21 and DR-23 in the sources), and the rows
-after them from the review of that change against the interface.
+and decap, with the changes of DR-21 and DR-23 in the sources), and rows
+DR-29 and DR-30 from the review of that change against the interface, by a
+reviewer who had not written it. That review worked DR-23's failing case, a
+write in the first ``pclk`` cycle after each reset, writes in flight when
+``rst_n`` falls and during it, and both resets together and released up to
+200 ns apart in either order, in a directed simulation of the top. No
+channel took a descriptor or started a wordline before its first load. The
+last first load came 9.5 ``pclk`` cycles after ``rst_n`` rose without a
+write and 15.2 with one, inside the stated bound of 24 ``pclk`` plus 16
+``clk`` cycles.
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of

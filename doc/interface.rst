@@ -548,9 +548,12 @@ channel is disabled, and when the reset ends the ``clk`` side asks for every
 channel takes no descriptor and starts no wordline. A channel out of reset
 is between wordlines, so the load lands within the bound above, 24 ``pclk``
 cycles plus 16 ``clk`` cycles after ``rst_n`` rises (after the later rise,
-where both resets were asserted). Descriptors offered meanwhile are
-deferred and stay queued, and the load has them offered again. A channel
-whose ``CHn_CFG`` reads 0 stays disabled throughout. A write that was in
+where both resets were asserted). Descriptors sent meanwhile stay queued
+in order and are not offered to the channel before its load, so
+``CHn_STATUS`` counts them as queued and not as deferred. The ``pclk``
+domain must therefore be running and out of reset for any channel to take
+a descriptor after ``rst_n``. A channel whose ``CHn_CFG`` reads 0 stays
+disabled throughout. A write that was in
 flight when ``rst_n`` fell is not lost, since the value that is loaded
 again is the one that ``CHn_CFG`` holds.
 

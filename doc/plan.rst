@@ -148,8 +148,9 @@ from ``rst_n`` until a request that carries all four channels has been
 captured, and the end of ``presetn`` sends the reset value of every channel.
 The partition's loaded value resets to disabled, so after ``rst_n`` a
 channel defers every descriptor and starts no wordline until that first
-load has landed (DR-23). The load raises ``dsc_freed``, which has the gather
-offer the deferred descriptors again.
+load has landed (DR-23). The load raises ``dsc_freed``, and the gather
+offers a channel nothing after reset until that first pulse, so the first
+descriptors are neither deferred nor taken out of queue order (DR-29).
 The status registers are snapshots taken through the same kind of
 handshake. The register map is in Moshi-OSP interface, Configuration and
 status registers.

@@ -55,6 +55,7 @@ module osp_gather_queue
   logic                   used_clk;
   logic                   empty;
   logic                   mark;
+  logic                   loaded;
 
   assign empty = queued == 7'd0;
   assign mark = defer && offered == first;
@@ -178,7 +179,18 @@ module osp_gather_queue
     end
   end
 
-  assign offer_ready = queued != deferred;
+  // After reset the channel is disabled until its first load, which raises
+  // its freed pulse. We offer nothing before that pulse, so that the first
+  // descriptors are not deferred and then taken out of queue order.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loaded <= 1'b0;
+    end else if (freed) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  assign offer_ready = loaded && queued != deferred;
   assign has_marked = deferred != 7'd0;
 
 endmodule
