@@ -9,6 +9,25 @@ open_stage 6_scan_stitch
 # flop of its chain, which drives logic too.
 buffer_ports -inputs -outputs
 
+# Later repair may take a port's buffer out again as one on a short net,
+# which left apb_penable driving logic in a trial build, so each port's own
+# buffer is kept from here on. Clock ports are left to the tree builder.
+set kept 0
+set data_ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[lsearch -exact $data_ports [$bterm getName]] < 0} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "detail place: $kept port buffers kept"
+
 # The scan enable and the new scan wires get their buffers here.
 estimate_parasitics -placement
 repair_design
