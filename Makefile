@@ -18,7 +18,7 @@ include tools/tools.mk
 # The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
-.PHONY: all help ci signoff ci-flow test-floorplan-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
+.PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
     picture-$(level) placed-picture-$(level) check-$(level))
@@ -33,7 +33,8 @@ help:
 	@echo "place-LEVEL             through detailed placement, with its timing"
 	@echo "cts-LEVEL               clock tree, with setup and hold repair"
 	@echo "route-LEVEL             global and detailed route"
-	@echo "final-LEVEL             fill, ECO, final.odb, .def, .v, .gds and .png"
+	@echo "final-LEVEL             decap, fill, ECO, final.odb, .def, .v, .gds and .png"
+	@echo "decap-cells             decap cells' capacitance and leakage from simulation"
 	@echo "eco-LEVEL               the ECO stage again, on sign-off's parasitics if newer"
 	@echo "views-osp_chan          partition abstract and timing views for the top"
 	@echo "handoff                 GDS, netlists, LEF, Liberty, SPEF, SDC and reports in build/handoff"
@@ -90,8 +91,8 @@ $(call layout_stage,$(1),7_detail_place,detail_place,$(BUILD)/$(1)/6_scan_stitch
 $(call layout_stage,$(1),8_cts,clock_tree,$(BUILD)/$(1)/7_detail_place.odb)
 $(call layout_stage,$(1),9_global_route,global_route,$(BUILD)/$(1)/8_cts.odb)
 $(call layout_stage,$(1),10_detail_route,detail_route,$(BUILD)/$(1)/9_global_route.odb)
-$(call layout_stage,$(1),11_final,final,$(BUILD)/$(1)/10_detail_route.odb)
-$(call layout_stage,$(1),12_eco,eco,$(BUILD)/$(1)/11_final.odb)
+$(call layout_stage,$(1),11_final,final,$(BUILD)/$(1)/10_detail_route.odb flow/decap.tcl flow/decap_cells.tsv)
+$(call layout_stage,$(1),12_eco,eco,$(BUILD)/$(1)/11_final.odb flow/decap.tcl flow/decap_cells.tsv)
 
 $(BUILD)/$(1)/6_scan_stitch.chains: $(BUILD)/$(1)/6_scan_stitch.odb ;
 
@@ -165,6 +166,12 @@ check-$(1): $(BUILD)/$(1)/7_detail_place.def $(BUILD)/$(1)/6_scan_stitch.chains 
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# Capacitance and leakage of the kit's decap cells, which have no Liberty
+# view, from simulation of their netlists at the library set's corners. The
+# table is committed, and the final stage reads it.
+decap-cells: build/lib/library.mk
+	python3 scripts/decap_cells.py --library build/lib/library.tcl --work $(BUILD)/decap_cells --out flow/decap_cells.tsv
 
 # Partition views for the top, each corner in a session of its own, from
 # the final database

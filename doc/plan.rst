@@ -770,6 +770,261 @@ inside the partition, whose grid is short. The SRAMs are taken at
 power in each partition and 30.5 mW in the block. The logic power comes from
 the activity of the sustained workload run.
 
+Decoupling capacitance
+----------------------
+
+At each rising edge of ``clk`` the clock tree and the registers draw their
+charge within a few hundred picoseconds. The bumps and the package deliver
+the cycle's average current, so the charge that the edge draws above that
+average must come from capacitance on the die, within the supply's allowed
+droop. Each level places decap cells of the kit on its free sites for this,
+in the final stage after routing and before the fill. The figures below are
+estimates, because no dynamic drop analysis is run.
+
+We size for one edge and not for a whole cycle. A partition cycle draws
+39.2 pC at 21.9 mW, which would take 1.1 nF at 5% droop, about fifteen times
+what the partition's free rows can hold. That charge, however, is spread
+over the cycle and mostly arrives through the grid. The first droop at the
+resonance of the package with the die's capacitance is a matter of the
+package and the SoC's decoupling, and is not analysed here.
+
+Charge of a clock edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power by group comes from the sign-off runs of release 1.1 (S36 for the
+partition, S37 for the top) at TT, 0.70 V, with the sustained workload's
+activity. A group's charge per cycle is its power times the 1.25 ns period
+divided by 0.70 V.
+
+.. list-table:: Charge per cycle by power group (TT, 0.70 V)
+   :header-rows: 1
+
+   * - group
+     - partition power
+     - partition charge
+     - top's own power
+     - top's own charge
+   * - clock network
+     - 1.568 mW
+     - 2.80 pC
+     - 1.054 mW
+     - 1.88 pC
+   * - registers
+     - 1.361 mW
+     - 2.43 pC
+     - 1.431 mW
+     - 2.56 pC
+   * - logic
+     - 0.479 mW
+     - 0.86 pC
+     - 2.175 mW
+     - 3.88 pC
+   * - macros
+     - 18.515 mW
+     - 33.06 pC
+     - 94.756 mW
+     - 169.21 pC
+   * - total
+     - 21.924 mW
+     - 39.15 pC
+     - 99.416 mW
+     - 177.53 pC
+
+The clock network and the registers switch at the edge. We put all their
+charge on the rising edge, which overstates it, since the tree also draws
+at the falling edge. Their current flows from the root's edge until the last
+register has launched, which is the tree's latency at TT (about 200 ps, between
+the final report's 235 to 305 ps at SS and 128 to 168 ps at FF) plus about
+45 ps from clock to output. We take this window as 250 ps, a fifth of the
+cycle. During it the grid brings a fifth of the two groups' average charge,
+so on-die capacitance must give the other four fifths. The logic switches
+after its registers have launched, spread over the rest of the cycle, and
+is taken at its average.
+
+The macro row is left out of the edge. In the top it is mostly the four
+partitions, which carry their own decap. The SRAMs' abstract views give no
+profile of their current, and a production SRAM holds decoupling of its
+own in its macro. This is the largest assumption of the budget, and it must
+be checked against the SRAM supplier's view.
+
+Allowed droop
+~~~~~~~~~~~~~
+
+The slow corner is characterized at 0.63 V, 10% under the nominal 0.70 V, so
+every drop on the die must fit in that 10%. The specification's static limit
+takes 3%. We allow 5% (35 mV at 0.70 V) for the droop of a clock edge and
+keep the last 2% for the regulator's set point, which the SoC does not give
+us.
+
+Capacitance of idle logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate that does not switch at the edge holds its output at a rail through
+a conducting transistor, so the capacitance of that net to the other rail
+acts as decap. Counted from the routed partition, the nets carry 86.7 pF
+(52.3 pF of input pins from the TT Liberty and 34.4 pF of wire in S36). The
+switching power of 1.295 mW toggles 6.6 pF a cycle (2 P / V\ :sup:`2` f), so
+80.1 pF stays idle at an edge. We count half of it, because the part of a
+net's capacitance that lies to the rail that drives it bridges nothing. The
+top's own nets carry 94.7 pF (41.3 pF of pins and 53.4 pF of wire in S37),
+of which 10.6 pF toggles a cycle. Diffusion and gate capacitance inside the
+cells is not counted.
+
+.. list-table:: Decap need at 35 mV droop (estimate)
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top's own
+   * - clock and register charge of an edge
+     - 5.23 pC
+     - 4.44 pC
+   * - of which the grid brings in 250 ps
+     - 1.05 pC
+     - 0.89 pC
+   * - charge from on-die capacitance
+     - 4.18 pC
+     - 3.55 pC
+   * - capacitance at 35 mV
+     - 119.5 pF
+     - 101.4 pF
+   * - idle logic (half of 80.1 and of 84.1 pF)
+     - 40.0 pF
+     - 42.1 pF
+   * - decap need
+     - 80 pF
+     - 59 pF
+
+Decap cells
+~~~~~~~~~~~
+
+The kit's decap cells have a LEF and no Liberty view, so their capacitance
+and leakage come from ngspice runs of the kit's cell netlists with its
+BSIM-CMG models at the three corners of the library set (SS 0.63 V 100 C,
+TT 0.70 V 25 C, FF 0.77 V 0 C). ``scripts/decap_cells.py`` writes
+``flow/decap_cells.tsv``, which the final stage reads. The capacitance is
+the small-signal value between VDD and VSS at 1 GHz, and the leakage is the
+DC supply current, both from the extracted view of each cell. The schematic
+alone gives about a quarter less capacitance. The runs leave out the wiring
+outside the cell (the rails and the grid, which add series resistance) and
+the coupling to neighbours. The same method gives an INVx1 35 to 38 pW of
+leakage at TT, where its Liberty has 49 to 53 pW, so the leakage figures are
+good to about a third.
+
+.. list-table:: RVT decap cells from the extracted views
+   :header-rows: 1
+
+   * - cell
+     - width
+     - SS
+     - TT
+     - FF
+     - TT per area
+     - leakage at SS
+   * - ``DECAPx1_ASAP7_75t_R``
+     - 0.216 um
+     - 0.49 fF
+     - 0.56 fF
+     - 0.66 fF
+     - 9.6 fF/um2
+     - 1.9 pW
+   * - ``DECAPx2_ASAP7_75t_R``
+     - 0.324 um
+     - 0.99 fF
+     - 1.13 fF
+     - 1.34 fF
+     - 13.0 fF/um2
+     - 3.9 pW
+   * - ``DECAPx4_ASAP7_75t_R``
+     - 0.540 um
+     - 1.91 fF
+     - 2.19 fF
+     - 2.60 fF
+     - 15.0 fF/um2
+     - 7.4 pW
+   * - ``DECAPx6_ASAP7_75t_R``
+     - 0.756 um
+     - 2.82 fF
+     - 3.25 fF
+     - 3.86 fF
+     - 15.9 fF/um2
+     - 11.7 pW
+   * - ``DECAPx10_ASAP7_75t_R``
+     - 1.188 um
+     - 4.65 fF
+     - 5.36 fF
+     - 6.38 fF
+     - 16.7 fF/um2
+     - 20.1 pW
+
+Both transistors of a decap cell conduct, and no path through an off
+transistor joins the rails, so the leakage is gate current alone. The LVT
+cells have 1% more capacitance and about 40% more leakage, so we use the RVT
+cells. ``DECAPx2b`` gives the capacitance of ``DECAPx2`` with two more
+transistors and is not used. No cell of the SLVT implant is used.
+
+Every cell has M1 shapes between its rails, at least 40 nm inside its
+outline, and nothing on V1 or above. Signals route on M2 and up, and the
+router's only M1 shapes are the landing pads of its vias on cell pins,
+inside those cells, so a decap cell placed after routing leaves the spacing
+to routed wires clean. The router's checker runs again after the fill and
+must find no violation.
+
+Placement and outcome
+~~~~~~~~~~~~~~~~~~~~~
+
+The final stage packs every free run of sites with the widest decap cells
+that fit, never over a placed cell (spare cells included) or a hard
+blockage. It places first the cells within 3 um of a clock leaf driver
+(a buffer or clock gate that drives register clock pins) or of an SRAM's
+signal pins, then the others in the order of the register count of their
+10 um bin, until the need is met or the free sites run out. It writes
+``decap.rpt`` in the level's build folder, and the first decap line goes
+into the final report. The ECO stage takes the decap out with the fill and
+puts it back on the sites that remain.
+
+In the partition the free rows run out first. Without spare cells, its
+4,896 um2 of free sites took 4,579 um2 of decap (the rest are runs shorter
+than a ``DECAPx1``), which is 72.7 pF at TT and 91% of the need. The spare
+cells (about 2% of the logic cells, about 480 in the partition) take a few
+hundred um2 of that, which leaves about 85% of the need. The top's free
+rows are far larger than its need, so it gets its 59 pF and keeps the rest
+of its rows for fill and later changes.
+
+The decap leakage is not in sign-off's power, which has no view of these
+cells, so the report gives it per level from the table above.
+
+.. list-table:: Decap placed by the final stage, without spare cells (estimate)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - area
+     - at TT
+     - of the need
+     - at SS
+     - leakage at SS
+     - leakage in sign-off
+   * - ``osp_chan``
+     - 22,366
+     - 4,579 um2 of 4,896
+     - 72.7 pF
+     - 91%
+     - 63.1 pF
+     - 0.27 uW
+     - 650 uW (S36, TT)
+   * - ``moshi_osp``
+     - 18,005
+     - 3,712 um2 of 23,152
+     - 59.0 pF
+     - 100%
+     - 51.2 pF
+     - 0.22 uW
+     - 269 uW (S37, TT)
+
+The capacitance falls by 13% from TT to SS, and the budget is met at TT,
+where the power was taken.
+
 Scan
 ----
 

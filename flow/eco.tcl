@@ -130,6 +130,9 @@ puts "eco: [dict size $touched] nets touched, $rerouted wires taken up"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/12_eco_drc.rpt -verbose 1
 
+# remove_fillers took the decap too, since the kit's decap cells are of class
+# CORE SPACER, so it goes back on the sites that the ECO left free.
+source flow/decap.tcl
 filler_placement $final(fill_cells)
 global_connect
 check_placement

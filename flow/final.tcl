@@ -1,10 +1,11 @@
-# Fill, checks, and the routed database with its extracted timing
+# Decap, fill, checks, and the routed database with its extracted timing
 
 source flow/common.tcl
 open_stage 10_detail_route {ss ff}
 set report $build_dir/11_final.rpt
 file delete $report
 
+source flow/decap.tcl
 filler_placement $final(fill_cells)
 global_connect
 check_placement
@@ -15,6 +16,9 @@ extract_parasitics -ext_model_file $final(extraction_rules)
 write_spef $build_dir/11_final.spef
 read_spef $build_dir/11_final.spef
 report_corners $report "final, extracted, $violations router violations"
+set file [open $report a]
+puts $file $decap_summary
+close $file
 append_report $report {
   report_design_area
   report_clock_latency -corner slow -digits 1

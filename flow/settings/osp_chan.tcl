@@ -101,3 +101,14 @@ set route(static_inputs) {scan_en test_mode}
 # final
 set final(fill_cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set final(extraction_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Decap on the free sites of the routed level, before the fill. The need is
+# the charge of a clock edge at 5% droop less the capacitance of idle logic.
+# Cells within the reach of a clock leaf driver or an SRAM's signal pins go
+# first, then those in the bins with the most registers.
+set final(decap_table) flow/decap_cells.tsv
+set final(decap_cells) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set final(decap_need_pf) 80
+set final(decap_macros) {fakeram_256x64 fakeram7_128x64}
+set final(decap_reach) 3.0
+set final(decap_bin) 10.0
