@@ -80,7 +80,8 @@
       "+test=random +seed=2",
       "+test=slots",
       "+test=faults",
-      "+test=config_resets"
+      "+test=config_resets",
+      "+test=config_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -68,7 +68,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=slots",
-      "+test=faults"
+      "+test=faults",
+      "+test=config_resets",
+      "+test=config_window"
     ]
   },
   "spec": "doc/interface.rst",

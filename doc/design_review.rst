@@ -390,8 +390,9 @@ runs all pass on the RTL, and on the layouts of runs S8 and T4. The run
 ``faults`` and the partition's own bench with the fixes of DR-18 and the
 outcome of DR-19. Release 1.1 added ``config_resets`` and corrected the
 ``presetn`` cases of ``retention`` and ``bounds`` to its outcome, in the
-patch of its ECO. Release 1.2 holds them in the sources and adds
-``config_window``.
+patch of its ECO. Release 1.2 holds them in the sources, adds
+``config_window``, and loads the configuration in the partition's bench
+after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +427,16 @@ patch of its ECO. Release 1.2 holds them in the sources and adds
        value that ``CHn_CFG`` reads (verify, deferral, starts). It fails on
        release 1.0.
      - DR-21, DR-22, DR-24
+   * - ``config_window``
+     - Channels 0 and 2, then 1 and 3, with ``CHn_CFG`` = 0x0 and ``rst_n``
+       alone while the others stream. A whole wordline for each disabled
+       channel is offered from the first cycle after the reset and the next
+       one through the following 48 ``pclk`` cycles, with traffic on the
+       other channels. The disabled channels must keep all six deferred
+       (``CHn_STATUS``) and offer no command until ``CHn_CFG`` is written
+       0x3, and must then program them and release every handle once. It
+       fails on release 1.1.
+     - DR-23
    * - ``bounds``
      - On every channel: 40 slots and 128 records filled, a QLC wordline
        deferred for records with a slot free, the gather queue at 64
@@ -464,14 +475,19 @@ patch of its ECO. Release 1.2 holds them in the sources and adds
        ``msg-faults`` (a duplicate bit-page ahead of the genuine one, and a
        third reject that holds its offer with ``rel_ready`` low); late
        bit-pages after a wordline's program status, during its verify and
-       while its release waits; then ``rst_n`` alone.
-     - DR-18, DR-19
+       while its release waits; then ``rst_n`` alone. Its first
+       descriptors are offered before the first load after power-on, so it
+       fails if they are taken out of queue order.
+     - DR-18, DR-19, DR-29
    * - ``osp_chan_edge_tb``
      - The partition alone at its ports, around resets: each offer gets
        exactly one answer, answers and retention events are quiet in reset,
-       and each entry's events come in order. Sign-off runs it as the
+       and each entry's events come in order. After each reset a whole
+       wordline is deferred until the first configuration load, whose
+       acknowledge comes once and raises ``dsc_freed``, and a load held
+       through a reset lands in its first cycle. Sign-off runs it as the
        partition's extra bench.
-     - DR-11, DR-18
+     - DR-11, DR-18, DR-23, DR-25
    * - floorplan check
      - The project's script on the placed design and the flow settings
        (utilization, keep-outs, pin sides, macro orientation, chains,

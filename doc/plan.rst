@@ -197,7 +197,7 @@ A partition defers a descriptor when it lacks a slot or records, when the
 predecessor check fails, or while the channel is disabled.
 It pulses ``dsc_freed`` when the answer to a deferred descriptor may have
 changed, which is when a slot, records, an entry or a reject credit frees, a
-program status arrives, or the configuration changes. The gather then clears
+program status arrives, or a configuration load lands. The gather then clears
 the marks of the channel and offers its queue again from the oldest
 descriptor.
 
@@ -344,7 +344,7 @@ rest.
      - out
      - 1
      - pulse when a slot, records, an entry or a reject credit frees, a
-       program status arrives, or the configuration changes. It clears the
+       program status arrives, or a configuration load lands. It clears the
        deferred marks of the channel in the gather.
    * - ``din_valid``
      - in

@@ -1,5 +1,6 @@
-// Partition bench on the ports of osp_chan alone: offers, answers and
-// retention events around resets, with the edge checks on every port
+// Partition bench on the ports of osp_chan alone: offers, answers,
+// configuration loads and retention events around resets, with the edge
+// checks on every port
 module osp_chan_edge_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -25,6 +26,8 @@ module osp_chan_edge_tb;
   logic         ret_free_valid = 0;
   logic [4:0]   ret_free_entry = 0;
   logic         ret_free_reject = 0;
+  logic         cfg_valid = 0;
+  logic [1:0]   cfg_data = 0;
   logic         cfg_ack;
   logic [5:0]   stat_open;
   logic [5:0]   stat_entries;
@@ -62,8 +65,8 @@ module osp_chan_edge_tb;
     .ret_free_valid (ret_free_valid),
     .ret_free_entry (ret_free_entry),
     .ret_free_reject(ret_free_reject),
-    .cfg_valid      (1'b0),
-    .cfg_data       (2'd0),
+    .cfg_valid      (cfg_valid),
+    .cfg_data       (cfg_data),
     .cfg_ack        (cfg_ack),
     .stat_open      (stat_open),
     .stat_entries   (stat_entries),
@@ -148,11 +151,29 @@ module osp_chan_edge_tb;
   // commands taken, for the statuses that answer them
   int confirms = 0;
   int verifies = 0;
+  int commands = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1 && ch_cmd_valid === 1'b1) begin
+      commands++;
       if (ch_cmd[47:44] == OP_PROGRAM_CONFIRM) confirms++;
       if (ch_cmd[47:44] == OP_READ_VERIFY) verifies++;
+    end
+  end
+
+  // acknowledges and freed pulses, and no acknowledge from a partition in reset
+  int acks = 0;
+  int freed = 0;
+  int reset_low = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) reset_low++;
+    else reset_low = 0;
+    if (reset_low >= 3 && cfg_ack !== 1'b0) fail($sformatf("cfg_ack is %b in reset", cfg_ack));
+    if (reset_low == 0) begin
+      if ($isunknown(cfg_ack)) fail("unknown cfg_ack");
+      if (cfg_ack === 1'b1) acks++;
+      if (dsc_freed === 1'b1) freed++;
     end
   end
 
@@ -165,6 +186,10 @@ module osp_chan_edge_tb;
     d[48] = qlc;
     d[49] = last;
     return d;
+  endfunction
+
+  function automatic string answer(logic accepted);
+    return accepted ? "accept" : "defer";
   endfunction
 
   // one offer, answered within a few cycles
@@ -182,7 +207,7 @@ module osp_chan_edge_tb;
       waited++;
     end
     if (waited >= 40) fail($sformatf("%s: no answer", what));
-    else if (dsc_accept !== accepted) fail($sformatf("%s: %s, expected %s", what, dsc_accept ? "accept" : "defer", accepted ? "accept" : "defer"));
+    else if (dsc_accept !== accepted) fail($sformatf("%s: %s, expected %s", what, answer(dsc_accept), answer(accepted)));
     repeat (2) @(posedge clk);
   endtask
 
@@ -194,6 +219,44 @@ module osp_chan_edge_tb;
     @(posedge clk);
     #0.1;
     ch_sts_valid = 0;
+  endtask
+
+  // A configuration load as the top sends it, with cfg_valid and cfg_data
+  // held until cfg_ack. Every load here follows a reset, so it changes the
+  // configuration and must raise the freed pulse, which lets the gather
+  // offer the deferred descriptors again.
+  task automatic load_config(logic [1:0] value, string what);
+    int waited = 0;
+    int acks_before;
+    int freed_before;
+    @(posedge clk);
+    #0.1;
+    cfg_valid = 1;
+    cfg_data = value;
+    acks_before = acks;
+    freed_before = freed;
+    while (cfg_ack !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.1;
+    cfg_valid = 0;
+    if (waited >= 40) fail($sformatf("%s: load of %h not acknowledged", what, value));
+    repeat (12) @(posedge clk);
+    if (acks - acks_before != 1) fail($sformatf("%s: %0d acknowledges for one load", what, acks - acks_before));
+    if (freed == freed_before) fail($sformatf("%s: no freed pulse after the load of %h", what, value));
+  endtask
+
+  // offers that must all be deferred, with no command and no slot taken
+  task automatic offer_deferred(int handle, int block, int pages, string what);
+    int commands_before = commands;
+    int freed_before = freed;
+    for (int bp = 0; bp < pages; bp++)
+      offer(descriptor(handle + bp, block, bp, 0, 1), 0, $sformatf("%s, bit-page %0d", what, bp));
+    repeat (20) @(posedge clk);
+    if (commands != commands_before) fail($sformatf("%s: %0d commands before the first load", what, commands - commands_before));
+    if (stat_open !== 6'd0) fail($sformatf("%s: %0d open slots before the first load", what, stat_open));
+    if (freed != freed_before) fail($sformatf("%s: %0d freed pulses with nothing freed", what, freed - freed_before));
   endtask
 
   task automatic reset_for(int n);
@@ -208,9 +271,15 @@ module osp_chan_edge_tb;
 
   initial begin : main
     int limit;
+    bit loaded = 0;
     $display("bench: partition edge, clk period %0.3f ns", period_ns);
     reset_for(10);
-    repeat (40) @(posedge clk);
+
+    // The channel stays disabled until its first load, so a whole wordline
+    // offered in the first cycles after reset is deferred.
+    offer_deferred(11, 5, 3, "before the first load");
+    repeat (10) @(posedge clk);
+    load_config(2'h3, "first load");
 
     // a wordline with a duplicate and a TLC bit-page 3 among its pages
     offer(descriptor(11, 5, 0, 0, 1), 1, "bit-page 0");
@@ -244,10 +313,21 @@ module osp_chan_edge_tb;
     #0.1;
     dsc_valid = 0;
     reset_for(2);
-    repeat (20) @(posedge clk);
+    offer_deferred(22, 6, 1, "after the reset");
+    load_config(2'h3, "load after the reset");
     offer(descriptor(22, 6, 0, 0, 1), 1, "bit-page 0 after the reset");
+
+    // cfg_valid raised as the reset starts and held through it, so the load
+    // lands in the first cycle after it and the next offer is taken
+    fork
+      begin
+        load_config(2'h3, "load held through the second reset");
+        loaded = 1;
+      end
+    join_none
     reset_for(6);
     offer(descriptor(23, 6, 1, 0, 1), 1, "bit-page 1 after the second reset");
+    while (!loaded) @(posedge clk);
     repeat (100) @(posedge clk);
 
     $display("bench: partition edge, %0d cycles, %0d reject events", cyc, rejects);

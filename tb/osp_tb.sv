@@ -1511,6 +1511,7 @@ module osp_tb;
   //    a release wait. Each is rejected.
   task automatic test_faults();
     max_cycles = 120000;
+
     knob.bound_kept = 0;
     knob.reject_hold = 1;
     knob.prog_min = 500;
@@ -1753,6 +1754,102 @@ module osp_tb;
     expect_due_after_load("rst_n and presetn together");
   endtask
 
+  // DR-23: channels 0 and 2, then 1 and 3, are disabled (CHn_CFG 0x0)
+  // while the others stream, and rst_n alone falls in mid-page. A whole
+  // wordline for each disabled channel is offered from the first cycle after
+  // the reset, and the next wordline of its block through the following 48
+  // pclk cycles, with a wordline for each other channel beside them. A
+  // disabled channel must take none of them and offer no command at its FIC
+  // until CHn_CFG is written 0x3, and must then program them all.
+  logic [3:0] cfg_off = '0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (cfg_off[c] && rst_n === 1'b1 && ch_cmd_valid[c] === 1'b1)
+        fail($sformatf("ch%0d offers command %h at its FIC while CH%0d_CFG is 0", c, ch_cmd[c], c));
+  end
+
+  task automatic test_config_window();
+    max_cycles = 150000;
+    knob.prog_min = 200;
+    knob.prog_max = 400;
+    knob.verify_min = 100;
+    knob.verify_max = 200;
+
+    for (int round = 0; round < 2; round++) begin
+      logic [3:0] off = round == 0 ? 4'b0101 : 4'b1010;
+      int         block = 3000 + 10 * round;
+      int         held_handles [$];
+      bit         streaming;
+
+      // disabled channels, and a wordline in flight on each other one
+      for (int c = 0; c < 4; c++) if (off[c]) cfg_write(c, 2'h0);
+      cfg_bound();
+      cfg_close_all(off);
+      for (int c = 0; c < 4; c++) if (!off[c]) push_wl(c, 2 * c, block + c, 0, c % 2, 1, 1);
+      do begin
+        @(posedge clk);
+        streaming = 1;
+        for (int c = 0; c < 4; c++) if (!off[c] && ref_model.start_order[c].size() == 0) streaming = 0;
+      end while (!streaming);
+      cycles(1500);
+
+      $display("config_window: cycle %0d rst_n alone with CHn_CFG 0x0 on channels %b", cyc, off);
+      rst_assert();
+      cfg_off = off;
+      for (int c = 0; c < 4; c++) if (off[c]) ref_model.enable[c] = 0;
+
+      // The disabled channels' wordlines lead, so that one of them meets the
+      // first cycle after the reset and both are complete within a few
+      // cycles, before any configuration load can arrive.
+      for (int c = 0; c < 4; c++) begin
+        if (off[c]) begin
+          for (int bp = 0; bp < 3; bp++) begin
+            desc_t d = make_desc(c, 2 * c + 1, block + 4 + c, 0, bp, 0, 0);
+            held_handles.push_back(int'(d.handle));
+            ftl_q.push_back(d);
+          end
+        end else begin
+          desc_t q [$];
+          void'(build_wl(q, c, 2 * c + 1, block + 4 + c, 0, 1, 1, 1, 0));
+          foreach (q[i]) lane_q[c].push_back(q[i]);
+        end
+      end
+      push_lanes();
+      rst_release();
+
+      // the next wordline, a page every 16 pclk cycles
+      for (int bp = 0; bp < 3; bp++) begin
+        repeat (16) @(posedge pclk);
+        for (int c = 0; c < 4; c++) begin
+          if (off[c]) begin
+            desc_t d = make_desc(c, 2 * c + 1, block + 4 + c, 1, bp, 0, 1);
+            held_handles.push_back(int'(d.handle));
+            ftl_q.push_back(d);
+          end
+        end
+      end
+
+      // all six held in the gather, deferred, and not offered again
+      for (int c = 0; c < 4; c++) if (off[c]) expect_status(c, 6, 6, 0, 0, 0, "with CHn_CFG 0x0 after rst_n");
+      expect_deferred_kept(off, 4, "after rst_n with CHn_CFG 0x0");
+
+      // enabled: the held wordlines program and are released
+      cfg_off = '0;
+      for (int c = 0; c < 4; c++) if (off[c]) cfg_write(c, 2'h3);
+      cfg_bound();
+      for (int c = 0; c < 4; c++) if (off[c]) expect_start(c, 0, 2000, "CHn_CFG 0x3 after the window");
+      cfg_close_all(off);
+      wait_until_quiet();
+      foreach (held_handles[i]) begin
+        int h = held_handles[i];
+        if (!ref_model.held.exists(h) || !ref_model.held[h].released)
+          fail($sformatf("config_window: held handle %0d was not released", h));
+      end
+      $display("config_window: cycle %0d, %0d held descriptors of channels %b taken and released", cyc, held_handles.size(), off);
+    end
+  endtask
+
   initial begin : main
     int seed;
     seed = 1;
@@ -1775,6 +1872,7 @@ module osp_tb;
       "slots": test_slots();
       "faults": test_faults();
       "config_resets": test_config_resets();
+      "config_window": test_config_window();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();
