@@ -18,10 +18,10 @@ include tools/tools.mk
 # The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
-.PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
+.PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check test-floorplan-spares test-scan-shift-spares views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
-    picture-$(level) placed-picture-$(level) check-$(level))
+    picture-$(level) placed-picture-$(level) spares-$(level) check-$(level))
 
 all: final-moshi_osp final-osp_chan check-osp_chan check-moshi_osp
 
@@ -43,8 +43,11 @@ help:
 	@echo "test-handoff-timing     the model's timing check refusing a port group 20 ps late"
 	@echo "picture-LEVEL           layout picture of the final level"
 	@echo "placed-picture-LEVEL    layout picture of the placed level"
+	@echo "spares-LEVEL            picture of the final level with its spare groups marked"
 	@echo "check-LEVEL             floorplan and scan targets of the placed level"
 	@echo "ci-flow                 partition through global placement, with its checks"
+	@echo "test-floorplan-spares   the floorplan check refusing the partition without one spare group"
+	@echo "test-scan-shift-spares  the scan shift bench refusing a chain that takes a spare flop"
 	@echo "signoff                 every level rebuilt to GDS, signed off, and the project's checks"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -85,7 +88,7 @@ $(call layout_stage,$(1),2_floorplan,floorplan,$(BUILD)/$(1)/1_synth.v scripts/p
 $(call layout_stage,$(1),3_pdn,pdn,$(BUILD)/$(1)/2_floorplan.odb)
 $(call layout_stage,$(1),4_scan_swap,scan_swap,$(BUILD)/$(1)/3_pdn.odb)
 $(call layout_stage,$(1),5_global_place,global_place,$(BUILD)/$(1)/4_scan_swap.odb)
-$(call layout_stage,$(1),6_scan_stitch,scan_stitch,$(BUILD)/$(1)/5_global_place.odb)
+$(call layout_stage,$(1),6_scan_stitch,scan_stitch,$(BUILD)/$(1)/5_global_place.odb flow/spare_cells.tcl)
 $(call layout_stage,$(1),7_detail_place,detail_place,$(BUILD)/$(1)/6_scan_stitch.odb)
 
 $(call layout_stage,$(1),8_cts,clock_tree,$(BUILD)/$(1)/7_detail_place.odb)
@@ -136,6 +139,13 @@ final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 	@head -6 $(BUILD)/$(1)/11_final.rpt
 	@head -6 $(BUILD)/$(1)/12_eco.rpt
 picture-$(1): $(BUILD)/$(1)/final.png
+
+spares-$(1): $(BUILD)/$(1)/spares.png
+
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/final.def flow/spare_picture.tcl $(LEVEL_INPUTS_$(1))
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -gui -no_init -exit \
+	  flow/spare_picture.tcl > $(BUILD)/$(1)/spare_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/spare_picture.log; exit 1; }
 
 # The ECO again, for instance on the parasitics of a sign-off run that
 # followed the last one
@@ -300,9 +310,18 @@ ci-flow: $(BUILD)/osp_chan/6_scan_stitch.odb
 	@grep "^ci check" $(BUILD)/osp_chan/ci_check.log
 	LEVEL=osp_chan STAGE=6_scan_stitch $(OPENROAD) -exit -no_init scripts/floorplan_check.tcl
 
-# The floorplan check must refuse the placed partition with a bank turned R90.
+# The floorplan check must refuse the placed partition with a bank turned
+# R90, and with a spare group taken out.
 test-floorplan-check: $(BUILD)/osp_chan/6_scan_stitch.def
 	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_r90.sh
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_spare_group.sh
+
+test-floorplan-spares: $(BUILD)/osp_chan/6_scan_stitch.def
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_spare_group.sh
+
+# The scan shift bench must refuse a chain that takes a spare flop.
+test-scan-shift-spares: $(CHECK_NETLIST_osp_chan) $(CHECK_CHAINS_osp_chan)
+	NETLIST=$(CHECK_NETLIST_osp_chan) CHAINS=$(CHECK_CHAINS_osp_chan) tests/cases/scan_shift_spare.sh
 
 # Every landing: bench and mutants, partition flow with its checks,
 # equivalence and the early sign-off of both levels

@@ -1049,6 +1049,132 @@ for five edges of its clock, with every data input unknown and every input
 valid at 0. After release, no valid, ready, last, answer or APB response may
 be unknown, and no valid may rise.
 
+Spare cells
+-----------
+
+Each level carries spare cells for the next metal-only ECO. They stand in
+groups of 15 on a regular grid, so that a change anywhere in the logic finds
+a whole group close by. The flow creates them after global placement and
+before the scan stitch, so the placed database that CI checks already holds
+them, and the floorplan check holds every placed level to this plan.
+
+The mix follows the changes that this design's ECOs have needed. Release
+1.1's configuration reload put a gate into an existing cone, inverted a
+term, added registers with a synchronous reset in front of their data (a
+NOR2 before each flop) and widened a select. A later change may also need a
+buffer on a long strip or channel net. Each cell takes the drive that the
+release 1.1 netlists use for its function, and the scan flop is the one that
+the scan swap gives every register. No cell is SLVT, since the library set
+has none.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - use in an ECO
+     - release 1.1 final netlists, partition and top
+   * - ``SDFHx1``
+     - 2
+     - new register, with its reset through a NOR2
+     - 4,690 and 3,039 of 5,095 and 3,884 flops
+   * - ``NAND2x1``
+     - 2
+     - gate in a cone, or an inverter with one input left on the high tie
+     - 98 and 187
+   * - ``NOR2x1``
+     - 2
+     - gate in a cone, synchronous reset
+     - 195 and 251
+   * - ``INVx1``
+     - 2
+     - inverted term, complement of a select
+     - 4,620 and 3,498
+   * - ``AOI21x1``
+     - 1
+     - gate in a cone
+     - 30 and 205
+   * - ``OAI22x1``
+     - 1
+     - mux select with an inverter, or an OAI21 with one input left tied
+     - 146 and 45
+   * - ``XOR2x2``
+     - 1
+     - comparison or parity term
+     - 359 and 8
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - local and long-net buffer
+     - 1,152 and 7,763, 308 and 1,253
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's ties
+     -
+
+About 2% of each level's synthesized logic cells are spare. That is about
+470 cells in the partition (23,519 logic cells) and 330 in the top
+(16,402), which the grids below give as 31 groups (465 cells) and 23 groups
+(345 cells).
+
+Every input of a gate is tied within its group: NAND2 and AOI21 inputs to
+the group's ``TIEHIx1``, and every other input to its ``TIELOx1``. A spare
+flop has its data, scan input and scan enable on the low tie, so it loads 0
+in every cycle and never shifts. An ECO lifts one input off its tie net in
+metal, and the group offers a constant of each value close by. Outputs are
+left open. A spare flop's clock pin sits on the clock port's net, so the tree
+builder gives it a leaf like any other register. In the partition every
+spare flop is on ``clk``. In the top a group's two flops go to the clock of
+the registers within the distance below, one to each clock where both are
+found. The five strip groups from x = 54 um to 250 um lie near the APB slave
+and its copy registers, so each has one flop on ``pclk``, and the top has
+41 spare flops on ``clk`` and 5 on ``pclk``.
+
+Each group is placed on two abutting rows at its grid point, off taps,
+macros, halos, pin bands and other blockages, and off the partitions in the
+top. It is FIRM from then on, so later legalization moves the logic around
+it. The gates and ties are dont_touch, with their tie nets, so that repair
+neither sizes nor buffers them. The flops stay free, because the tree
+builder must reconnect their clock pins (a dont_touch flop stops it). With
+their data tied and outputs open they have no timing path for repair to
+work on. Fill and decap go only into empty sites. The scan stitch, the
+floorplan check and the scan shift leave the flops out by the instance
+prefix ``spare`` and report how many they left out. The Vt report counts
+spare cells, their ties included, in a row of their own, except in a GDS,
+which keeps no instance names. The locked ``cells`` ceiling is judged on
+the synthesized netlist, so the spares lie outside it.
+
+Partition
+~~~~~~~~~
+
+The grid has five columns and eight rows over the core (85.54 x 146.07 um),
+a point at the centre of each cell of the grid, which is 17.107 um by
+18.259 um. A point moves at most 2.16 um to free room, so the nine points
+over the SRAM columns and the record SRAM are dropped, and the logic beside
+them is covered from the middle column. With every group in place a logic
+cell is at most half a diagonal of the grid from a group,
+(8.55\ :sup:`2` + 9.13\ :sup:`2`)\ :sup:`1/2` = 12.5 um, and the groups'
+small moves off the taps bring that to 12.8 um. The plan states 15 um. A
+missing group leaves the cells at its place one pitch (17.1 um) from the
+next one, beyond the limit, so the check sees it.
+
+Top
+~~~
+
+The top's logic lies in the north strip, in the south channel at the pins
+and along the channels between the partitions, so its grid follows the
+floorplan. Columns stand at the centre of each channel and halfway between
+them, (10.368 + 87.696) / 2 = 49.032 um apart from x = 5.184 um. Rows stand
+along the middle of the south channel (y = 5.67 um), halfway up the channels
+and along the middle of the strip (y = 181.98 um), 88.155 um apart. Of the
+27 points the four over partitions are dropped. A point may move up to
+25 um, so the strip's west point, which lies in the gather SRAM, moves 17 um
+east past its pin band, and the east one moves under the scoreboard SRAM.
+The farthest logic cell is in a channel halfway between two rows, 44.1 um
+up or down and up to 4.6 um across, about 44.3 um, and the moved west group
+brings the upper cells of the west channel to 45.1 um. The plan states
+47 um. A missing group leaves its neighbourhood at least 49 um from the
+next one.
+
 RTL freeze
 ----------
 

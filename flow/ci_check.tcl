@@ -94,9 +94,27 @@ foreach net {VDD VSS} {
   }
 }
 
+# Spare cells: gates and ties dont_touch, flops free for the tree builder
+set spare_cells 0
+set wrong {}
+foreach inst [$block getInsts] {
+  if {![string match $spare(prefix)* [$inst getName]]} {
+    continue
+  }
+  incr spare_cells
+  if {[$inst isDoNotTouch] == [string match $spare(flop) [[$inst getMaster] getName]]} {
+    lappend wrong [$inst getName]
+  }
+}
+if {$spare_cells == 0} {
+  fail "no spare cell"
+} elseif {[llength $wrong] > 0} {
+  fail "[llength $wrong] spare cells with dont_touch wrong, such as [lrange $wrong 0 3]"
+}
+
 report_stage ci_check
 if {[llength $failures] > 0} {
   puts "ci check: [llength $failures] failures"
   exit 1
 }
-puts "ci check: constraints, macros and supplies pass on $stage"
+puts "ci check: constraints, macros, supplies and $spare_cells spare cells pass on $stage"

@@ -47,16 +47,23 @@ proc find_port {name} {
   return $bterm
 }
 
+source flow/spare_cells.tcl
+
 # Flops by root clock, as units that stay together. A synchronizer's first
 # stage is always followed by its own second stage, so that no chain ends on
 # it and its output reaches no other flop, which the crossing check forbids.
 set domains {}
 set first_stages 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
+  if {[string match $spare(prefix)* $name]} {
+    incr spare_flops
+    continue
+  }
   if {[regexp {(^|\.)stage2($|[^A-Za-z0-9_])} $name]} {
     continue
   }
@@ -223,6 +230,6 @@ if {[dict size $domains] > 0} {
   error "scan stitch: flops on clocks without a chain: [dict keys $domains]"
 }
 
-puts "scan stitch: $stitched flops in $chain_count chains, $first_stages synchronizer pairs"
+puts "scan stitch: $stitched flops in $chain_count chains, $first_stages synchronizer pairs, $spare_flops spare flops left out"
 report_stage 6_scan_stitch
 save_stage 6_scan_stitch

@@ -411,9 +411,14 @@ proc next_in_chain {net} {
 }
 
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] 0
+    if {[string match $spare(prefix)* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      dict set flops [$inst getName] 0
+    }
   }
 }
 set expected_chains 0
@@ -429,6 +434,7 @@ foreach chain_setting $scan(chains) {
     set clocks {}
     set last ""
     set ended 0
+    set spare_taken ""
     while {$net ne "NULL"} {
       set next [next_in_chain $net]
       if {[llength $next] != 1} {
@@ -440,6 +446,10 @@ foreach chain_setting $scan(chains) {
         break
       }
       set name [$object getName]
+      if {![dict exists $flops $name]} {
+        set spare_taken $name
+        break
+      }
       if {[dict get $flops $name]} {
         break
       }
@@ -451,13 +461,14 @@ foreach chain_setting $scan(chains) {
     }
     set clocks [dict keys $clocks]
     set last_is_first_stage [regexp {(^|\.)stage1($|[^A-Za-z0-9_])} $last]
-    set ok [expr {$ended && $length > 0 && $clocks eq [list $root] && !$last_is_first_stage}]
-    check $ok "chain $bit: $length flops on [join $clocks {, }] from scan_in\[$bit\] to scan_out\[$bit\]"
+    set ok [expr {$ended && $length > 0 && $clocks eq [list $root] && !$last_is_first_stage
+      && $spare_taken eq ""}]
+    check $ok "chain $bit: $length flops on [join $clocks {, }] from scan_in\[$bit\] to scan_out\[$bit\][expr {$spare_taken ne "" ? ", takes spare $spare_taken" : ""}]"
     incr traced $length
   }
 }
 set loose [llength [lsearch -all -exact [dict values $flops] 0]]
-check [expr {$loose == 0}] "every scan flop on a chain, $loose left over"
+check [expr {$loose == 0}] "every scan flop on a chain, $loose left over, $spare_flops spare flops outside the chains"
 check [expr {$traced > 0}] "$expected_chains chains, $traced flops"
 
 # A synchronizer's first stage feeds no scan input but its own second stage.
@@ -476,6 +487,122 @@ dict for {name seen} $flops {
   }
 }
 check $paired "synchronizer first stages followed by their second stage"
+
+# spare cells: every group whole, inputs tied within it, flops clocked, and
+# every logic cell within the stated distance of a group
+set expected {}
+foreach entry $spare(group) {
+  dict incr expected [lindex $entry 0] [lindex $entry 1]
+}
+dict incr expected $spare(tie_low)
+dict incr expected $spare(tie_high)
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp "^[string map {* \\*} $spare(prefix)](\\d+)_" [$inst getName] -> index]} {
+    dict lappend groups $index $inst
+  }
+}
+set whole {}
+set spare_cells 0
+dict for {index members} $groups {
+  set found {}
+  set x1 ""
+  set loose {}
+  foreach inst $members {
+    set master_name [[$inst getMaster] getName]
+    dict incr found $master_name
+    incr spare_cells
+    set box [$inst getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    } else {
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    if {![$inst isFixed]} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+    if {$master_name in [list $spare(tie_low) $spare(tie_high)]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend loose "[$inst getName]/$pin drives [$net getName]"
+        }
+      } elseif {[string match $spare(flop) $master_name] && $pin eq "CLK"} {
+        set root [expr {$net eq "NULL" ? "" : [clock_root $net]}]
+        if {$root ni $spare(clocks)} {
+          lappend loose "[$inst getName]/CLK on no clock"
+        }
+      } else {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} {
+              set driver [[$other getInst] getName]
+            }
+          }
+        }
+        if {![string match [format "%s%s_tie_*" $spare(prefix) $index] $driver]} {
+          lappend loose "[$inst getName]/$pin not tied in its group"
+        }
+      }
+    }
+  }
+  set name $spare(prefix)$index
+  set missing {}
+  dict for {master_name count} $expected {
+    set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
+    if {$have != $count} {
+      lappend missing "$master_name $have of $count"
+    }
+  }
+  check [expr {[llength $missing] == 0 && [llength $loose] == 0}] \
+    "spare group $name whole, tied and fixed[expr {[llength $missing] + [llength $loose] ? ": [lrange [concat $missing $loose] 0 3]" : ""}]"
+  if {[llength $missing] == 0} {
+    lappend whole [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $name]
+  }
+}
+check [expr {[llength $whole] > 0}] "[llength $whole] whole spare groups, $spare_cells spare cells"
+
+set farthest {0 ""}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match $spare(prefix)* [$inst getName]]
+      || [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach group $whole {
+    set distance [expr {hypot([lindex $group 0] - $x, [lindex $group 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} {
+    set nearest 1e18
+  }
+  if {$nearest > [lindex $farthest 0]} {
+    set farthest [list $nearest [$inst getName]]
+  }
+}
+set farthest_um [um [lindex $farthest 0]]
+check [expr {$logic_cells > 0 && $farthest_um <= $spare(distance)}] \
+  [format "%d logic cells within %.1f um of a whole spare group, target %g (farthest %s)" \
+    $logic_cells $farthest_um $spare(distance) [lindex $farthest 1]]
 
 puts "floorplan check: $checks checks, $failures failed on $def"
 if {$failures > 0} {

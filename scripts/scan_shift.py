@@ -9,6 +9,10 @@ from pathlib import Path
 # Shift cycles past the longest chain, over which every chain is compared
 MARGIN = 256
 
+# Spare flops for metal ECOs are named by the layout's spare prefix, hold
+# their scan inputs tied, and belong to no chain.
+SPARE = re.compile(r"^\\?spare\d+_")
+
 
 def read_chains(path):
     chains = []
@@ -84,6 +88,10 @@ def level_chains(args, ports, body):
             source = inner[index % len(inner)]
             chains.append(dict(source, bit=bit,
                                name=f"{instances[index // len(inner)]} chain {source['bit']}"))
+    for chain in chains:
+        taken = [flop for flop in chain["flops"] if SPARE.match(flop)]
+        if taken:
+            sys.exit(f"scan shift: {chain['name']} takes spare flop {taken[0]}")
     chains.sort(key=lambda chain: chain["bit"])
     bits = [chain["bit"] for chain in chains]
     if bits != list(range(widths["scan_in"])):
@@ -91,9 +99,15 @@ def level_chains(args, ports, body):
     return chains
 
 
+def spare_flops(body):
+    return [name for master, name in re.findall(r"^\s*(SDFH\w+)\s+(\S+)\s*\(", body, re.M)
+            if SPARE.match(name)]
+
+
 def write_bench(args):
     top, ports, body = netlist_top(args.netlist)
     chains = level_chains(args, ports, body)
+    spares = spare_flops(body)
     shift_cycles = max(chain["length"] for chain in chains) + MARGIN
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -128,7 +142,8 @@ def write_bench(args):
             connections.append(f"    .{name}()")
     (out / "scan_dut.svh").write_text(
         f"  {top} dut (\n" + ",\n".join(connections) + "\n  );\n")
-    print(f"scan shift: {top}, {len(chains)} chains, {shift_cycles} shift cycles")
+    print(f"scan shift: {top}, {len(chains)} chains, {shift_cycles} shift cycles, "
+          f"{len(spares)} spare flops left out")
 
 
 def write_report(args):
@@ -173,7 +188,7 @@ def write_report(args):
 
     header = ("bit", "chain", "clock", "length", "seen", "polarity", "seen", "unknown", "result")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    text = [f"Scan shift of {top} ({args.netlist})", ""]
+    text = [f"Scan shift of {top} ({args.netlist}), {len(spare_flops(body))} spare flops outside the chains", ""]
     for row in [header] + rows:
         text.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     text.append("")

@@ -62,7 +62,8 @@ step check-handoff make check-handoff HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 
 # Each project check refuses its bad input
 step vt-report-refuses tests/cases/vt_report_slvt.sh
-step scan-shift-refuses make test-scan-shift
+step scan-shift-refuses make test-scan-shift test-scan-shift-spares
+step floorplan-check-refuses make test-floorplan-check
 step reset-check-refuses make test-reset-check
 step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp PARTITION_OUT=build/signoff/osp_chan
 step handoff-pins-refuses make test-handoff-pins HANDOFF_RUNS="${SIGNOFF_RUNS:-}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Threshold-voltage report of a netlist, DEF or GDS: instances of each ASAP7 flavour, logic and physical-only cells apart.
+"""Threshold-voltage report of a netlist, DEF or GDS: instances of each ASAP7 flavour, logic, spare and physical-only cells apart.
 
 Exits 1 on any SLVT instance, and 2 if a file can't be read or holds no cell.
 """
@@ -13,6 +13,10 @@ from pathlib import Path
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM-Vt"}
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 
+# Spare cells for metal ECOs, by the instance prefix that the flow gives them
+# (spare(prefix) in the layout settings). Their tie cells count as spare.
+SPARE = re.compile(r"^\\?spare\d+_")
+
 # Physical-only cells of the kit, by name prefix
 KINDS = {
     "tie": ("TIEHI", "TIELO"),
@@ -22,7 +26,12 @@ KINDS = {
 }
 
 
-def kind_of(cell):
+ROWS = ("logic", "spare", *KINDS)
+
+
+def kind_of(cell, instance):
+    if instance and SPARE.match(instance):
+        return "spare"
     for kind, prefixes in KINDS.items():
         if cell.startswith(prefixes):
             return kind
@@ -30,7 +39,7 @@ def kind_of(cell):
 
 
 def masters_of_netlist(text):
-    """Masters of the instances in structural Verilog, one entry per instance."""
+    """Masters and names of the instances in structural Verilog."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
     found = []
     for module in re.findall(r"\bmodule\b.*?\bendmodule\b", text, flags=re.S):
@@ -39,7 +48,7 @@ def masters_of_netlist(text):
             words = statement.split()
             if len(words) >= 2 and words[0] not in ("input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"):
                 if re.match(r"[A-Za-z_]\w*$", words[0]) and "(" in statement:
-                    found.append(words[0])
+                    found.append((words[0], words[1].split("(")[0]))
     return found
 
 
@@ -47,7 +56,7 @@ def masters_of_def(text):
     section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, flags=re.S | re.M)
     if not section:
         return []
-    return re.findall(r"^\s*-\s+\S+\s+(\S+)", section[1], flags=re.M)
+    return [(master, name) for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section[1], flags=re.M)]
 
 
 def masters_of_gds(path):
@@ -59,7 +68,8 @@ def masters_of_gds(path):
     for top in layout.top_cells():
         for cell in top.begin_instances_rec():
             found.append(layout.cell(cell.inst_cell().cell_index()).name)
-    return [re.sub(r"\$\d+$", "", name) for name in found]
+    # A GDS keeps no instance names, so spare cells count with the rest.
+    return [(re.sub(r"\$\d+$", "", name), None) for name in found]
 
 
 def masters_of(path):
@@ -86,9 +96,9 @@ def print_table(level, path, counts, other):
     print(f"    other cells (macros, blocks, vias): {other_summary(other)}")
 
     print(f"  {'cells':<8}" + "".join(f"{flavour:>9}" for flavour in FLAVOURS.values()))
-    for kind in ("logic", *KINDS):
+    for kind in ROWS:
         print(f"  {kind:<8}" + "".join(f"{counts[kind, flavour]:>9}" for flavour in FLAVOURS.values()))
-    totals = [sum(counts[kind, flavour] for kind in ("logic", *KINDS)) for flavour in FLAVOURS.values()]
+    totals = [sum(counts[kind, flavour] for kind in ROWS) for flavour in FLAVOURS.values()]
     print(f"  {'all':<8}" + "".join(f"{total:>9}" for total in totals))
     print(flush=True)
 
@@ -111,12 +121,12 @@ def main():
         counts = collections.Counter()
         other = collections.Counter()
         slvt = collections.Counter()
-        for master in masters:
+        for master, instance in masters:
             cell = KIT_CELL.match(master)
             if not cell:
                 other[master] += 1
                 continue
-            kind = kind_of(cell[1])
+            kind = kind_of(cell[1], instance)
             counts[kind, FLAVOURS[cell[2]]] += 1
             if cell[2] == "SL":
                 slvt[master] += 1
@@ -126,6 +136,8 @@ def main():
             continue
 
         print_table(arguments.level or path.parent.name, path, counts, other)
+        if path.suffix == ".gds":
+            print("  (a GDS names no instance: its spare cells count as logic and tie cells)\n", flush=True)
         if slvt:
             named = ", ".join(f"{master} {count}" for master, count in sorted(slvt.items())[:10])
             print(f"vt_report: {path} holds {sum(slvt.values())} SLVT instances: {named}", file=sys.stderr)

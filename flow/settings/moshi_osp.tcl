@@ -73,6 +73,39 @@ set place(pin_registers) {
 set place(pin_register_reach) 2.16
 set place(pin_register_fill) 0.4
 
+# spare cells
+# A group of cells for metal-only ECOs stands at each point of a grid over
+# the core, and the scan stitch leaves its flops out by the name prefix.
+# Gate inputs and the flops' data, scan and enable pins are tied within the
+# group, and the flops run on the clock port that most registers within the
+# stated distance use.
+set spare(prefix) spare
+set spare(flop) SDFH*
+set spare(group) {
+  {SDFHx1_ASAP7_75t_R 2}
+  {NAND2x1_ASAP7_75t_R 2}
+  {NOR2x1_ASAP7_75t_R 2}
+  {INVx1_ASAP7_75t_R 2}
+  {AOI21x1_ASAP7_75t_R 1}
+  {OAI22x1_ASAP7_75t_R 1}
+  {XOR2x2_ASAP7_75t_R 1}
+  {BUFx2_ASAP7_75t_R 1}
+  {BUFx4_ASAP7_75t_R 1}
+}
+set spare(tie_low) TIELOx1_ASAP7_75t_R
+set spare(tie_high) TIEHIx1_ASAP7_75t_R
+set spare(tied_high) {NAND2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R}
+set spare(group_rows) 2
+set spare(clocks) {clk pclk}
+# Columns at every channel's centre and halfway between, rows along the south
+# channel, halfway up the channels and along the middle of the strip. Points
+# over a partition are dropped. The reach lets the points at the strip's
+# ends move beside the SRAMs there.
+set spare(origin) {5.184 5.670}
+set spare(pitch) {49.032 88.155}
+set spare(reach) 25
+set spare(distance) 47
+
 # clock tree
 # The SRAMs come off the clock before the tree is built. Afterwards each gets
 # a buffer of its own (sram_buffer) beside the leaf of the nearest register.

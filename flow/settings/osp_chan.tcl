@@ -70,6 +70,38 @@ set place(density) 0.60
 set place(clock_wire_layer) M5
 set place(setup_margin) 0
 
+# spare cells
+# A group of cells for metal-only ECOs stands at each point of a grid over
+# the core, and the scan stitch leaves its flops out by the name prefix.
+# Gate inputs and the flops' data, scan and enable pins are tied within the
+# group, and the flops run on the clock port that most registers within the
+# stated distance use.
+set spare(prefix) spare
+set spare(flop) SDFH*
+set spare(group) {
+  {SDFHx1_ASAP7_75t_R 2}
+  {NAND2x1_ASAP7_75t_R 2}
+  {NOR2x1_ASAP7_75t_R 2}
+  {INVx1_ASAP7_75t_R 2}
+  {AOI21x1_ASAP7_75t_R 1}
+  {OAI22x1_ASAP7_75t_R 1}
+  {XOR2x2_ASAP7_75t_R 1}
+  {BUFx2_ASAP7_75t_R 1}
+  {BUFx4_ASAP7_75t_R 1}
+}
+set spare(tie_low) TIELOx1_ASAP7_75t_R
+set spare(tie_high) TIEHIx1_ASAP7_75t_R
+set spare(tied_high) {NAND2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R}
+set spare(group_rows) 2
+set spare(clocks) {clk}
+# Five columns and eight rows, a point at the centre of each cell of the
+# core. Points over the SRAM columns find no room within the reach and are
+# dropped, which leaves 31 groups.
+set spare(origin) {9.634 10.209}
+set spare(pitch) {17.107 18.259}
+set spare(reach) 2.16
+set spare(distance) 15
+
 # clock tree
 # The SRAMs come off the clock before the tree is built. Afterwards each gets
 # a buffer of its own (sram_buffer) beside the leaf of the nearest register,
