@@ -1112,9 +1112,9 @@ has none.
      -
 
 About 2% of each level's synthesized logic cells are spare. That is about
-470 cells in the partition (23,519 logic cells) and 330 in the top
-(16,402), which the grids below give as 31 groups (465 cells) and 23 groups
-(345 cells).
+470 cells in the partition (23,519 logic cells) and 310 in the top
+(15,630), which the grids below give as 31 groups (465 cells) and 23 groups
+(325 cells, since ten of them have no flops).
 
 Every input of a gate is tied within its group: NAND2 and AOI21 inputs to
 the group's ``TIEHIx1``, and every other input to its ``TIELOx1``. A spare
@@ -1122,12 +1122,22 @@ flop has its data, scan input and scan enable on the low tie, so it loads 0
 in every cycle and never shifts. An ECO lifts one input off its tie net in
 metal, and the group offers a constant of each value close by. Outputs are
 left open. A spare flop's clock pin sits on the clock port's net, so the tree
-builder gives it a leaf like any other register. In the partition every
-spare flop is on ``clk``. In the top a group's two flops go to the clock of
-the registers within the distance below, one to each clock where both are
-found. The five strip groups from x = 54 um to 250 um lie near the APB slave
-and its copy registers, so each has one flop on ``pclk``, and the top has
-41 spare flops on ``clk`` and 5 on ``pclk``.
+builder gives it a leaf like any other register. A group's two flops go to
+the clock of the registers within the distance below, one to each clock
+where both are found, and a group with no register within that distance
+has no flops. A new register belongs beside the logic that it serves, and a
+flop far from every register would become the clock tree's farthest sink.
+With flops in every group, the top's tree grew from 429 to 525 ps of mean
+arrival at SS, its skew from 32 to 68 ps, and its worst setup slack fell
+from +75.0 to +30.6 ps. Without any spare flops in the top it was
++103.6 ps, and with flops only near registers it is +53.6 ps at 471 ps of
+mean arrival and 37 ps of skew (runs S39, S41, E2 and S43,
+``runs/r12_release_1_2.rst``). In the partition every group
+has registers near it, and all 62 spare flops are on ``clk``. In the top
+the 10 groups along the south channel and halfway up the channels away
+from the pin registers have none. The four strip groups from x = 103 um to
+250 um lie near the APB slave and its copy registers, so each has one flop
+on ``pclk``, and the top has 22 spare flops on ``clk`` and 4 on ``pclk``.
 
 Each group is placed on two abutting rows at its grid point, off taps,
 macros, halos, pin bands and other blockages, and off the partitions in the

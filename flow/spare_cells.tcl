@@ -170,8 +170,11 @@ proc group_domains {x y} {
       set nearest [list $distance $root]
     }
   }
+  # A group with no register of the level within the distance gets no flops:
+  # a new register belongs beside the logic that it serves, and a flop there
+  # would be the farthest sink of the clock tree.
   if {[dict size $counts] == 0} {
-    return [list [lindex $nearest 1]]
+    return {}
   }
   return [lmap {root count} [lsort -integer -decreasing -stride 2 -index 1 $counts] {set root}]
 }
@@ -224,6 +227,10 @@ for {set row 0} {[dbu [expr {$origin_y + $row * $pitch_y}]] < [$core yMax]} {inc
       foreach member [lindex $row_members $index] {
         lassign $member master_name n
         set master [$db findMaster $master_name]
+        if {[string match $spare(flop) $master_name] && [llength $domains] == 0} {
+          set cell_x [expr {$cell_x + [$master getWidth]}]
+          continue
+        }
         if {$master_name in [list $spare(tie_low) $spare(tie_high)]} {
           set inst [$block findInst ${name}_tie_[expr {$master_name eq $spare(tie_low) ? "low" : "high"}]]
         } else {
@@ -262,7 +269,8 @@ for {set row 0} {[dbu [expr {$origin_y + $row * $pitch_y}]] < [$core yMax]} {inc
     lappend obstacles [list $left $bottom [expr {$left + $group_width}] \
       [expr {$bottom + $spare(group_rows) * $row_height}]]
     puts $report [format "group %s at %.3f %.3f, %.2f um from its grid point, flops on %s" \
-      $name [microns $center_x] [microns $center_y] [microns $moved] [join $domains {, }]]
+      $name [microns $center_x] [microns $center_y] [microns $moved] \
+      [expr {[llength $domains] ? [join $domains {, }] : "none, no register within reach"}]]
     puts $report [join $flop_lines "\n"]
     incr flop_count $flops
     incr group_count
@@ -273,5 +281,5 @@ if {$group_count == 0} {
   error "spare cells: no group found room"
 }
 global_connect
-puts [format "spare cells: %d groups of %d cells, %d cells of which %d flops, %d grid points without room" \
+puts [format "spare cells: %d groups of up to %d cells, %d cells of which %d flops, %d grid points without room" \
   $group_count [llength $members] $cell_count $flop_count $dropped]

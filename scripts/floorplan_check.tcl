@@ -502,8 +502,17 @@ foreach inst [$block getInsts] {
     dict lappend groups $index $inst
   }
 }
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match $spare(flop) [[$inst getMaster] getName]]
+      && ![string match $spare(prefix)* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
 set whole {}
 set spare_cells 0
+set flopless_groups 0
 dict for {index members} $groups {
   set found {}
   set x1 ""
@@ -559,10 +568,29 @@ dict for {index members} $groups {
   }
   set name $spare(prefix)$index
   set missing {}
+  set flopless [expr {![dict exists $found [lindex [dict keys $expected $spare(flop)] 0]]}]
   dict for {master_name count} $expected {
     set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
+    # A group far from every register carries its gates alone.
+    if {$flopless && [string match $spare(flop) $master_name]} {
+      continue
+    }
     if {$have != $count} {
       lappend missing "$master_name $have of $count"
+    }
+  }
+  # A group without flops must have no register nearer than the distance,
+  # less the reach by which the group may have moved off its grid point.
+  if {$flopless} {
+    incr flopless_groups
+    set center_x [expr {($x1 + $x2) / 2}]
+    set center_y [expr {($y1 + $y2) / 2}]
+    set limit [expr {($spare(distance) - $spare(reach)) * $::dbu}]
+    foreach register $registers {
+      if {hypot([lindex $register 0] - $center_x, [lindex $register 1] - $center_y) < $limit} {
+        lappend missing "no flops with a register within [format %.1f [um $limit]] um"
+        break
+      }
     }
   }
   check [expr {[llength $missing] == 0 && [llength $loose] == 0}] \
@@ -571,7 +599,7 @@ dict for {index members} $groups {
     lappend whole [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $name]
   }
 }
-check [expr {[llength $whole] > 0}] "[llength $whole] whole spare groups, $spare_cells spare cells"
+check [expr {[llength $whole] > 0}] "[llength $whole] whole spare groups, $flopless_groups of them without flops, $spare_cells spare cells"
 
 set farthest {0 ""}
 set logic_cells 0

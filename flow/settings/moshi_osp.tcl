@@ -78,7 +78,8 @@ set place(pin_register_fill) 0.4
 # the core, and the scan stitch leaves its flops out by the name prefix.
 # Gate inputs and the flops' data, scan and enable pins are tied within the
 # group, and the flops run on the clock port that most registers within the
-# stated distance use.
+# stated distance use. A group with no register within that distance, such
+# as those halfway up the channels, has no flops.
 set spare(prefix) spare
 set spare(flop) SDFH*
 set spare(group) {
