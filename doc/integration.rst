@@ -284,31 +284,42 @@ estimates:
   of both levels' netlists with sign-off parasitics (F3) passed in both
   modes at SS, TT and FF.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes behaviour only. After either reset alone, or both, and
-once the loads in flight have completed, every channel runs with the value
-that its ``CHn_CFG`` reads (interface specification, Configuration and
-status registers, and Resets). In release 1.0 a channel went back to 0x3
-after ``rst_n`` while ``CHn_CFG`` kept the written value, and ``CHn_CFG``
-read 0x3 after ``presetn`` while the channel kept its value. Firmware that
-rewrote ``CHn_CFG`` after each reset works with both releases.
+Release 1.2 is a new base of both levels, rebuilt from the RTL by the flow
+in the same outlines, with the same pins, pin order, supply pins, partitions,
+macros and port budgets as releases 1.0 and 1.1. The LEF footprints of both
+levels are unchanged.
 
-The change is an ECO on the routed 1.0 top, with the partition unchanged.
-The ports, pin shapes, pin order, outline, supply pins and the place of
-every 1.0 cell are those of release 1.0, and so are the port budgets. The
-top's ``clk`` chain 16 now has 832 flops and its ``pclk`` chain 20 has 562,
-both of true polarity. The top's Liberty models are written again from the
-ECO's database, since three flops and their paths are new.
+Behaviour changes in two ways. Release 1.1's reload after either reset
+(review row DR-21) is now part of the RTL. After ``rst_n`` alone, or both
+resets, a channel takes no descriptor and starts no wordline until its
+first configuration load has landed, at most 24 ``pclk`` cycles plus 16
+``clk`` cycles after the reset ends (DR-23). Descriptors sent in that window
+stay queued in order. So the ``pclk`` domain must be running and out of
+reset before any channel takes a descriptor after ``rst_n`` (DR-30).
+Firmware that waits for ``desc_ready`` needs no change.
+
+Each level now carries spare cells for metal-only changes: 31 groups
+(465 cells) in each partition and 23 groups (325 cells) in the top, placed
+on a grid that the plan derives (Moshi-OSP plan, Spare cells). Their flops
+are clocked, with tied inputs, and are on no scan chain. The free rows
+hold the kit's decap cells, 71.2 pF at TT in each partition and 59.0 pF in
+the top (estimates, Moshi-OSP plan, Decoupling capacitance). Their leakage,
+about 0.2 uW a level, is not in the Liberty models or in sign-off's power.
+
+The timing models are written again from the new layouts. The clock
+arrival at the top's registers and the port slack moved, so the models of
+release 1.1 must not be mixed with this release's netlists. The figures
+below give the new values.
 
 Hand-off
 --------
 
 ``make handoff`` builds the files below into ``build/handoff/`` from the
-final databases of the sign-off build and the committed files, for release
-1.1 with the ECO's top (``make handoff RELEASE=1.0`` takes the 1.0 top).
-Its manifest gives the release, each file's size, SHA-256, the commit and
+final databases of the sign-off build and the committed files, for the
+release that the checkout holds. Its manifest gives the release, each file's size, SHA-256, the commit and
 the sign-off run that it comes from.
 
 =============  ==============================================================

@@ -983,18 +983,17 @@ signal pins, then the others in the order of the register count of their
 into the final report. The ECO stage takes the decap out with the fill and
 puts it back on the sites that remain.
 
-In the partition the free rows run out first. Without spare cells, its
-4,896 um2 of free sites took 4,579 um2 of decap (the rest are runs shorter
-than a ``DECAPx1``), which is 72.7 pF at TT and 91% of the need. The spare
-cells (about 2% of the logic cells, about 480 in the partition) take a few
-hundred um2 of that, which leaves about 85% of the need. The top's free
-rows are far larger than its need, so it gets its 59 pF and keeps the rest
-of its rows for fill and later changes.
+In the partition the free rows run out first. With its spare cells in
+place, its 4,788 um2 of free sites took 4,478 um2 of decap (the rest are
+runs shorter than a ``DECAPx1``), which is 71.2 pF at TT and 89% of the
+need. The spare cells took about 110 um2 of free sites, 2 points of the
+need. The top's free rows are far larger than its need, so it gets its
+59 pF and keeps the rest of its rows for fill and later changes.
 
 The decap leakage is not in sign-off's power, which has no view of these
 cells, so the report gives it per level from the table above.
 
-.. list-table:: Decap placed by the final stage, without spare cells (estimate)
+.. list-table:: Decap placed by the final and ECO stages of release 1.2 (estimate)
    :header-rows: 1
 
    * - level
@@ -1006,16 +1005,16 @@ cells, so the report gives it per level from the table above.
      - leakage at SS
      - leakage in sign-off
    * - ``osp_chan``
-     - 22,366
-     - 4,579 um2 of 4,896
-     - 72.7 pF
-     - 91%
-     - 63.1 pF
-     - 0.27 uW
+     - 21,766
+     - 4,478 um2 of 4,788
+     - 71.2 pF
+     - 89%
+     - 61.8 pF
+     - 0.26 uW
      - 650 uW (S36, TT)
    * - ``moshi_osp``
-     - 18,005
-     - 3,712 um2 of 23,152
+     - 17,635
+     - 3,703 um2 of 23,215
      - 59.0 pF
      - 100%
      - 51.2 pF

@@ -10,7 +10,8 @@ top), ``r05_mutants`` (S13), ``r06_frozen_signoff`` (the runs at RTL
 freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
-H3 to H6). B9 and T8 are the layouts of ``d717641`` with the
+H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
+F8, H7). B9 and T8 are the layouts of ``d717641`` with the
 changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
 below the table. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
@@ -645,6 +646,76 @@ and area).   * - S28
      -
      -
      -
+     -
+     -
+     - 82,727 die
+   * - S38
+     - ``osp_chan``
+     - release 1.2 RTL of ``5adb0f7``, no spares or decap
+     - slack, electrical, clocks, power, IR, pass
+     - +112.7
+     - 0
+     - +10.4
+     -
+     -
+     - 12,999 die
+   * - S39
+     - ``moshi_osp``
+     - the same build
+     - the same checks; electrical FAIL (``apb_penable`` port buffer)
+     - +75.0
+     - 0
+     - +11.7
+     -
+     -
+     - 82,727 die
+   * - S40
+     - ``osp_chan``
+     - spares and decap, ``db94b00``
+     - slack, electrical, clocks, pass
+     - +121.3
+     - 0
+     - +11.0
+     -
+     -
+     - 12,999 die
+   * - S41
+     - ``moshi_osp``
+     - the same build, flops in every spare group
+     - slack, electrical, clocks, pass
+     - +30.6
+     - 0
+     - +9.7
+     -
+     -
+     - 82,727 die
+   * - E2
+     - ``moshi_osp``
+     - S41's top without spare flops
+     - slack, clocks, pass
+     - +103.6
+     - 0
+     - +8.0
+     -
+     -
+     - 82,727 die
+   * - S42
+     - ``osp_chan``
+     - ``5b20120``, the layout of S40
+     - partial with ``--record``, pass
+     - +121.3
+     - 0
+     - +11.0
+     -
+     -
+     - 12,999 die
+   * - S43
+     - ``moshi_osp``
+     - ``5b20120``, spare flops only near registers
+     - slack, electrical, clocks, pass
+     - +53.6
+     - 0
+     - +11.7
      -
      -
      - 82,727 die

@@ -1,0 +1,155 @@
+Release 1.2: a new base with spare cells and decap
+==================================================
+
+Release 1.2 rebuilds both levels from the RTL in the outlines, pins and pin
+order of releases 1.0 and 1.1. It holds release 1.1's configuration reload
+in the sources (DR-21), keeps a channel disabled after ``rst_n`` until its
+first load (DR-23), and adds spare cells and decap to both levels. The ECO
+patch of release 1.1, its make steps and its sign-off configuration have
+left the main line, which builds 1.2 only.
+
+RTL changes and their reasons
+-----------------------------
+
+Two changes follow review rows, as RTL freeze asks:
+
+- DR-23. The partition's loaded configuration now resets to 0x2 (disabled,
+  verify on) instead of 0x3, so after ``rst_n`` alone, or both resets, a
+  channel defers every offer and starts no wordline until the reload of
+  DR-21 lands. One reset value changes in ``osp_chan``.
+- DR-29, found by the review of that change. With only the reset value
+  changed, the gather offered a channel its queued descriptors during the
+  window, the partition deferred and marked them, and the offer already on
+  the bus when the load landed was taken first. Bench run ``faults`` then
+  failed at its first cycles::
+
+      release of ch2 ... block60 wl0 before its verify status
+      released bit-page 1, expected 0
+
+  Each gather queue now has a flag that reset clears and the partition's
+  first freed pulse sets, and offers nothing while it is clear. The first
+  load raises that pulse, so queue order is kept. ``faults`` passes again
+  unchanged, and every other run passes.
+
+The review also worked DR-23's failing case, a write in the first ``pclk``
+cycle after each reset, writes in flight when ``rst_n`` falls and during it,
+and both resets together and apart, in a directed simulation. The last
+first load came 9.5 ``pclk`` cycles after ``rst_n`` rose without a write and
+15.2 with one, inside the interface's bound of 24 ``pclk`` plus 16 ``clk``
+cycles, which stands. DR-30 records that the channels now wait for the
+``pclk`` domain after ``rst_n``. The protocol models leave out resets, the
+APB registers and the channel enable (``model/README.rst``), so the change
+touches nothing that they describe, and ``make model`` was not run again.
+
+Bench
+-----
+
+The partition's own bench held ``cfg_valid`` at 0 and expected an accept
+40 cycles after each reset (DR-25). It now loads 0x3 after each reset and
+waits for the acknowledge. Every accept that it expected before is still
+expected, with the same descriptors in the same order, and every retention,
+reject and reset check is unchanged. The accepts now follow a load because
+the channel is specified to defer until its first load after reset, and the
+bench does not skip that window: it offers a whole wordline inside it and
+requires every page to be deferred with no command, no slot and no freed
+pulse. It also checks one acknowledge per load, a freed pulse after each
+load, ``cfg_ack`` low in reset, and a load held through a reset that lands
+in its first cycle. On release 1.1's RTL it fails::
+
+    BENCH FAIL: cycle 19: before the first load, bit-page 0: accept, expected defer
+    BENCH FAIL: cycle 55: before the first load: 4 commands before the first load
+    BENCH FAIL: cycle 311: after the reset, bit-page 0: accept, expected defer
+    BENCH FAIL (8 errors)
+
+The new top run ``config_window`` disables channels 0 and 2, then 1 and 3,
+asserts ``rst_n`` alone in mid-page while the others stream, offers each
+disabled channel a whole wordline from the first cycle after the reset and
+another through the next 48 ``pclk`` cycles, and checks that those channels
+keep all six descriptors deferred and send no command until ``CHn_CFG`` is
+written 0x3, after which every held handle is released once. On release
+1.1's RTL (the sources with release 1.1's partition reset value) it fails::
+
+    BENCH FAIL: cycle 18824: CH0_STATUS 00008204 with CHn_CFG 0x0 after rst_n, expected 6 queued, 6 deferred, stall 0, 0 open slots, 0 entries
+    BENCH FAIL: cycle 35384: CH2_STATUS 00008285 with CHn_CFG 0x0 after rst_n, expected 6 queued, 6 deferred, stall 0, 0 open slots, 0 entries
+
+and on release 1.2::
+
+    config_window: cycle 61775, 12 held descriptors of channels 1010 taken and released
+    BENCH PASS
+
+Release 1.1's window is a few tens of ``clk`` cycles, so one or two pages
+are taken and no wordline starts there. The failure therefore shows in the
+status check and not in the command monitor, which was seen to fire on a
+copy of the RTL with the enable forced to 1. ``config_resets`` joins the
+top's own bench list. No run was dropped or weakened. The bench takes
+46 to 60 s in sign-off's runs, above its advice of 40 s.
+
+Mutants with the new bench, in partial runs (``--only
+lock,design,bench,coverage,mutants``): the top's draw 29 of 30 and 19 of
+20, as in release 1.1, and the partition's 27 of 30 and 19 of 20, against
+28 of 30 before. The partition's survivors sit in ``osp_chan_entries.sv``
+at line 331 (twice) and in ``osp_chan_planes.sv`` at lines 67 and 86, the
+places of survivors 14, 104 and 16 of ``runs/r09_closure.rst``. Which of
+them is new in this draw was not worked out, so it stands as a listed
+weakness.
+
+Spare cells
+-----------
+
+The plan (section Spare cells) derives the mix, count, grid and ties, and
+``runs/r11_spare_cells.rst`` records the first builds. With flops in every
+group, the top's tree lengthened and its setup fell from +75.0 ps (S39,
+without spares) to +30.6 ps (S41). Mean clock arrival at the top's
+registers rose from 429 to 525 ps at SS and the skew from 32 to 68 ps,
+while the partition's own arrival moved 16 ps. A top built without its
+spare flops (E2) had +103.6 ps, so the cause was the top's spare flops in
+groups far from any register, halfway up the channels and along the south
+channel, which became the tree's farthest sinks. A group with no register
+within the plan's distance now gets no flops, since a new register belongs
+beside the logic it serves. That leaves ten of the top's 23 groups without
+flops and 26 spare flops in the top, and the top's setup at +53.6 ps (S43),
+with 471 ps of arrival and 37 ps of skew. The partition keeps all 62 spare
+flops, since every group there has registers near it, and its layout did
+not change.
+
+The top's worst paths in S43 against the plan's margins for estimated
+timing, by class: input port to register +57.9 ps (margin 20), register to
+output port +171.4 ps (85), into or out of a partition +140.0 ps (20),
+captured at an SRAM +174.6 ps (20), between top registers +53.6 ps (none),
+and launched by an SRAM +590 ps in S41 (85). Every margin holds.
+
+Decap
+-----
+
+``scripts/decap_cells.py`` simulates the kit's decap netlists in ngspice at
+the three corners, and the final stage places them from
+``flow/decap_cells.tsv``. The partition takes all its usable free area,
+71.2 pF at TT against a need of 80 pF (89%), and the top its whole need of
+59.0 pF on 16% of its free area. The ECO stage took all decap out with the
+fill at first, because the kit's decap cells are of class CORE SPACER, so it
+now places them again after its route. The router's checker finds no
+violation after fill at either level.
+
+Other findings
+--------------
+
+- S39 failed the top's ``electrical`` check on ``port_buffers``:
+  ``apb_penable`` drove logic with no buffer. Setup repair after the clock
+  tree had taken out its port buffer as a buffer on a short net. Detailed
+  placement now keeps each data port's buffer dont_touch, and S43 passes
+  the check.
+- The top's synthesis came out at 15,630 logic cells with the gather flag,
+  against 16,230 without it and 16,233 in release 1.1. The change adds four
+  flops, and the rest is the synthesis tool's spread between runs of
+  changed RTL. Both netlists were proved equal to their RTL.
+- The flow's own reports time ``scan_en`` at the functional clock, so the
+  top's final report shows a negative slack of up to 33 ps on scan-enable
+  paths, which sign-off times in ``shift`` at 10 ns.
+
+Runs
+----
+
+S38 to S41, S43 and E2 ran ``--only`` groups of checks on the layouts of
+this work (slack, electrical, clocks, power, IR drop). S42 and S44 wrote
+the new record figures with ``--record`` on the layouts that the release
+run then rebuilt.
