@@ -104,3 +104,7 @@ On the final partition, ``signoff run --only slack,electrical,placement,routing`
 passed all four groups (setup 0.124 ns, hold 0.010 ns, SIGNOFF PARTIAL).
 The top was not signed off with spares, and its port paths above are the
 first thing to watch there.
+
+The top's spare flops were later limited to groups with a register within
+the plan's distance, which took the top's setup from +30.6 to +53.6 ps
+(``runs/r12_release_1_2.rst``).

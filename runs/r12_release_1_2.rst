@@ -110,7 +110,8 @@ beside the logic it serves. That leaves ten of the top's 23 groups without
 flops and 26 spare flops in the top, and the top's setup at +53.6 ps (S43),
 with 471 ps of arrival and 37 ps of skew. The partition keeps all 62 spare
 flops, since every group there has registers near it, and its layout did
-not change.
+not change. ``runs/osp_chan_spares.png`` and ``runs/moshi_osp_spares.png``
+mark the groups in green.
 
 The top's worst paths in S43 against the plan's margins for estimated
 timing, by class: input port to register +57.9 ps (margin 20), register to

@@ -719,6 +719,16 @@ and area).   * - S28
      -
      -
      - 82,727 die
+   * - S44
+     - ``moshi_osp``
+     - ``5b20120``, the layout of S43
+     - partial with ``--record``, pass
+     - +53.6
+     - 0
+     - +11.7
+     -
+     -
+     - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
 with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
