@@ -375,26 +375,28 @@ Figures
 -------
 
 These figures change with the layout, and each names the run that measured
-it. S36 and S37 are the whole sign-off runs of the partition and of the top
-of release 1.1 in one ``make signoff`` of the release commit, and F7 the
+it. S45 and S46 are the whole sign-off runs of the partition and of the top
+of release 1.2 in one ``make signoff`` of the release commit, and F8 the
 flat timing of the same run.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, top (by views)    +75.4 ps                               S37
-hold slack at FF, top                        +10.6 ps                               S37
-``clk`` setup slack at SS, partition         +126.7 ps                              S36
-hold slack at FF, partition                  +9.6 ps                                S36
-flat timing, ``func``                        setup +88.6 ps at SS, hold +9.7 ps     F7
+``clk`` setup slack at SS, top (by views)    +53.6 ps                               S46
+hold slack at FF, top                        +11.7 ps                               S46
+``clk`` setup slack at SS, partition         +121.3 ps                              S45
+hold slack at FF, partition                  +11.0 ps                               S45
+flat timing, ``func``                        setup +53.7 ps at SS, hold +11.1 ps    F8
                                              at FF
-static IR drop, top                          0.70% ``VDD``, 0.66% ``VSS``           S37
-static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S36
-power with the workload's activity           99.4 mW block, 21.9 mW partition       S37, S36
-mean ``clk`` arrival, top registers          457 ps SS, 335 ps TT, 264 ps FF        S37
-mean ``clk`` arrival, partition registers    262 ps SS                              S36
-scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S36
-scan chains of the top                       832, 830, 830 and 830 (``clk``),       S37
+static IR drop, top                          0.71% ``VDD``, 0.67% ``VSS``           S46
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S45
+power with the workload's activity           101.0 mW block, 22.3 mW partition      S46, S45
+mean ``clk`` arrival, top registers          471 ps SS, 341 ps TT, 267 ps FF        S46
+mean ``clk`` arrival, partition registers    258 ps SS                              S45
+scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S45
+scan chains of the top                       832, 831, 832 and 831 (``clk``),       S46
                                              562 (``pclk``)
-cells, partition and top's own               23,824 and 16,274                      S36, S37
+cells, partition and top's own               23,519 and 15,614 logic cells, with    S45, S46
+                                             465 and 325 spare cells
+decap, partition and top                     71.2 and 59.0 pF at TT (estimates)     final stage
 ===========================================  =====================================  ========

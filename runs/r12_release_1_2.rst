@@ -147,10 +147,158 @@ Other findings
   top's final report shows a negative slack of up to 33 ps on scan-enable
   paths, which sign-off times in ``shift`` at 10 ns.
 
+CI
+--
+
+The landing checks of the new base (``make ci``) ran in a fresh clone of
+``4b86f0f`` with an empty home folder, ``CI=true`` and a read-only copy of
+the lock folder beside it: 9 of 9 steps passed in 1,278 s. That is above
+the aim of 20 minutes, since the two new bench runs lengthen the mutant
+runs (the partition's function checks took 1,272 s on 6 threads).
+
+Release run
+-----------
+
+Release 1.2 is commit ``4b86f0f``. One ``make signoff`` of a fresh clone
+of it, with ``build/`` a link to an empty cache folder, ``SIGNOFF_JOBS=10``
+and ``--record`` for the top, passed 23 of 23 steps in 4,759 s::
+
+    signoff: build passed in 353 s
+    signoff: osp_chan passed in 1584 s
+    signoff: moshi_osp passed in 2365 s
+    ...
+    signoff: failed steps: none
+    23 passed, 0 failed
+
+The partition (S45) ended ``SIGNOFF PASS osp_chan: 29 passed``, its record
+16 of 16 against the figures of S42, and the top (S46) ``SIGNOFF PASS
+moshi_osp: 29 passed``, with levels and goals passed. The top ran with
+``--record``, so its record item was N/A: its power counts the partitions'
+whole-run power, which no partial run gives, so S44's figure could not be
+compared. The file that S46 wrote is committed. The final DEFs equal those
+of the working build that S42 to S44 judged (``osp_chan``
+``f7126eb3e3acae289200dd7a65d37798``, ``moshi_osp``
+``59dbb134a1789b0b9979ad80a9848bf9``). Excerpts are in
+``runs/signoff/osp_chan_s45.txt``, ``runs/signoff/moshi_osp_s46.txt`` and
+``runs/signoff/flat_timing_f8.txt``.
+
+The project's own steps all passed: equivalence of both final netlists with
+their synthesis, the Vt report (0 SLVT, ``runs/vt_report.txt``), the
+floorplan and scan targets (83 and 86 checks, spare plan included: every
+logic cell within 12.8 um and 44.6 um of a whole group), scan shift (4 and
+21 chains), the reset checks (9 and 18 control outputs, and the RTL),
+flat timing F8, ``make handoff`` H7 and ``make check-handoff``, and the
+refusal tests, the spare-group and spare-flop cases among them. H7's
+manifest names release 1.2, runs S45 and S46, and commit ``4b86f0f``
+marked modified, because the top's ``--record`` had rewritten
+``runs/signoff.csv`` in the clone before the hand-off.
+
+.. list-table:: Release 1.1 (S36, S37, F7) against release 1.2 (S45, S46, F8)
+   :header-rows: 1
+
+   * - figure
+     - partition 1.1
+     - partition 1.2
+     - top 1.1
+     - top 1.2
+   * - ``func`` setup, SS and FF (ps)
+     - +126.7, +450.3
+     - +121.3, +448.5
+     - +75.4, +326.5
+     - +53.6, +323.7
+   * - ``func`` hold, SS and FF (ps)
+     - +36.7, +9.6
+     - +34.5, +11.0
+     - +30.6, +10.6
+     - +32.4, +11.7
+   * - ``shift`` setup, SS and FF (ps)
+     - +8,876.7, +9,200.3
+     - +8,871.3, +9,198.5
+     - +882.5, +1,074.7
+     - +887.2, +1,075.5
+   * - ``shift`` hold, SS and FF (ps)
+     - +36.7, +9.6
+     - +34.5, +11.0
+     - +30.6, +10.6
+     - +32.4, +11.7
+   * - flat timing, ``func`` setup SS and hold FF (ps)
+     - (both levels)
+     - (both levels)
+     - +88.6, +9.7
+     - +53.7, +11.1
+   * - power with the workload (mW), of it clock
+     - 21.924, 1.568
+     - 22.283, 1.815
+     - 99.416 block
+     - 101.020 block
+   * - decap leakage outside sign-off's power
+     - none
+     - 0.23 uW at TT
+     - none
+     - 0.19 uW at TT
+   * - static IR drop, worst rail
+     - 0.16%
+     - 0.16%
+     - 0.70%
+     - 0.71%
+   * - logic cells (synthesized)
+     - 23,824
+     - 23,519
+     - 16,274
+     - 15,614
+   * - spare, decap, tap, tie cells (final netlist)
+     - 0, 0, 1,700, 17
+     - 465, 21,766, 1,700, 17
+     - 0, 0, 7,454, 4
+     - 325, 17,635, 7,454, 4
+   * - fill cells (final netlist)
+     - 170,370
+     - 14,893
+     - 800,290
+     - 674,035
+   * - utilization (cells, taps and macros over the core)
+     - 59.4%
+     - 59.8%
+     - 70.2%
+     - 70.1%
+   * - global-route overflow, router violations
+     - 0, 0
+     - 0, 0
+     - 4, 0
+     - 3, 0
+   * - DRC judged markers (stock markers, sampled windows)
+     - 0 (30,373)
+     - 0 (30,716)
+     - 0 (167,762)
+     - 0 (170,685)
+   * - coverage, lines and branches
+     - 99.4%, 97.9%
+     - 99.4%, 97.9%
+     - 99.7%, 98.6%
+     - 99.7%, 98.6%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The top's setup fell by 21.8 ps. Its worst path is now inside the gather
+(``u_gather.state`` into a queue count), between top registers, which need
+no margin. The partition's clock power rose by 0.25 mW with its 62 spare
+flops on the tree. Overflow is the global route's total over its edges, and
+the top's routes were detailed with no violation in both releases.
+
+The partition's new survivor is mutant 21 of its draw: bit 1 of the state
+of die 7 plane 0 stuck at 0 in ``osp_chan_planes.sv``, with which that
+die-plane reads idle while it programs. The runs of release 1.2 miss it,
+since their traffic seldom reaches that die-plane. A run that programs a
+wordline on every die-plane of every channel followed the release
+(``planes``, below).
+
 Runs
 ----
 
 S38 to S41, S43 and E2 ran ``--only`` groups of checks on the layouts of
 this work (slack, electrical, clocks, power, IR drop). S42 and S44 wrote
 the new record figures with ``--record`` on the layouts that the release
-run then rebuilt.
+run then rebuilt. S45, S46, F8 and H7 are the release run.

@@ -453,7 +453,22 @@ below the table. Excerpts of the sign-off reports are in
 
 The partition and top databases were rebuilt from commit ``dfa1f15`` at
 20:10 and 20:20 and gave the figures of B7 and T4 again (same slack, hold
-and area).   * - S28
+and area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - netlist
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - S28
      - ``osp_chan``
      - release 1.0 rebuilt by ``make all`` (``11413f5``)
      - sign-off, PASS
@@ -726,6 +741,46 @@ and area).   * - S28
      - +53.6
      - 0
      - +11.7
+     -
+     -
+     - 82,727 die
+   * - S45
+     - ``osp_chan``
+     - release 1.2: ``make signoff`` of a fresh clone of ``4b86f0f``
+     - sign-off, PASS (record 16 of 16)
+     - +121.3
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S46
+     - ``moshi_osp``
+     - the same ``make signoff``, 23 of 23 steps passed
+     - sign-off, PASS (with ``--record``)
+     - +53.6
+     - 0
+     - +11.7
+     - 3
+     - 0 judged
+     - 82,727 die
+   * - F8
+     - both, flat
+     - S45 and S46 parasitics
+     - flat timing, pass
+     - +53.7
+     - 0
+     - +11.1
+     -
+     -
+     -
+   * - H7
+     - ``moshi_osp``
+     - views from S45 and S46
+     - hand-off of release 1.2 and its checks, pass
+     -
+     -
+     -
      -
      -
      - 82,727 die

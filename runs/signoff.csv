@@ -9,7 +9,7 @@ moshi_osp,exceptions,12
 moshi_osp,hold_slack_ns,0.011663
 moshi_osp,max_delays_ns,1.25
 moshi_osp,period_ns,1.25
-moshi_osp,power_mw,11.8896
+moshi_osp,power_mw,101.02
 moshi_osp,setup_slack_ns,0.053592
 moshi_osp,synth_cells,15640
 moshi_osp,timed_endpoints,18394
