@@ -81,7 +81,8 @@
       "+test=slots",
       "+test=faults",
       "+test=config_resets",
-      "+test=config_window"
+      "+test=config_window",
+      "+test=planes"
     ]
   },
   "spec": "doc/interface.rst",

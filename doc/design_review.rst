@@ -392,7 +392,8 @@ outcome of DR-19. Release 1.1 added ``config_resets`` and corrected the
 ``presetn`` cases of ``retention`` and ``bounds`` to its outcome, in the
 patch of its ECO. Release 1.2 holds them in the sources, adds
 ``config_window``, and loads the configuration in the partition's bench
-after each reset.
+after each reset. The run ``planes`` answers a survivor of the partition's
+mutant draw.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +480,17 @@ after each reset.
        descriptors are offered before the first load after power-on, so it
        fails if they are taken out of queue order.
      - DR-18, DR-19, DR-29
+   * - ``planes``
+     - On all four channels at once, one TLC wordline on each of the 16
+       die-planes, each the only and last wordline of its block, in a
+       shuffled order. Every die-plane of every channel must take exactly
+       one program-confirm and one read-verify at its command port, and
+       every handle is released once. It catches mutant 21 of the
+       partition's draw (bit 1 of the state of die 7 plane 0 stuck at 0),
+       which the other runs miss because their traffic seldom reaches that
+       die-plane. It is about 200,000 cycles long, since 48 pages of 4,096
+       words must pass each channel.
+     - none
    * - ``osp_chan_edge_tb``
      - The partition alone at its ports, around resets: each offer gets
        exactly one answer, answers and retention events are quiet in reset,

@@ -295,6 +295,26 @@ since their traffic seldom reaches that die-plane. A run that programs a
 wordline on every die-plane of every channel followed the release
 (``planes``, below).
 
+After the release
+-----------------
+
+The bench run ``planes``, written by an engineer who did not write the RTL,
+programs one TLC wordline on each of the 16 die-planes of all four channels
+at once, each the only wordline of its block, and requires exactly one
+program-confirm and one read-verify on every die-plane. On a copy of the
+RTL with mutant 21 applied it fails::
+
+    BENCH FAIL: cycle 209051: planes: ch0 die 7 plane 0 took 1 program-confirms and 0 read-verifies, expected one each
+    BENCH FAIL: cycle 209051: planes: ch0 die7 plane0 block1514 wl0 was not released
+
+and on the RTL it passes in 200,184 cycles (14.6 s in Verilator). With it,
+partial runs of the function checks (``--only
+lock,design,bench,coverage,mutants``, 7 threads each, side by side) gave
+the partition's draw 28 of 30 and 19 of 20, with survivors 14, 16 and 104
+of ``runs/r09_closure.rst`` left, and the top's 29 of 30 and 19 of 20 as
+before. The bench now takes 67 s (partition) and 85 s (top) in those runs.
+The run is not part of release 1.2, whose commit keeps its bench.
+
 Runs
 ----
 

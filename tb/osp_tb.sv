@@ -1850,6 +1850,75 @@ module osp_tb;
     end
   endtask
 
+  // program-confirms and read-verifies taken at each die-plane of each channel
+  int dp_confirms [4][16];
+  int dp_verifies [4][16];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      cmd_t command;
+      int   dp;
+      command = ch_cmd[c];
+      dp = int'(command.die) * 2 + int'(command.plane);
+      if (rst_n !== 1'b1 || ch_cmd_valid[c] !== 1'b1 || ch_cmd_ready[c] !== 1'b1 || $isunknown(command)) continue;
+      if (command.opcode == OP_PROGRAM_CONFIRM) dp_confirms[c][dp]++;
+      if (command.opcode == OP_READ_VERIFY) dp_verifies[c][dp]++;
+    end
+  end
+
+  // One TLC wordline on each of the 16 die-planes of every channel, each the
+  // only and last wordline of its block, so that each is programmed at once
+  // and verified after its own program status. The die-planes are sent in a
+  // shuffled order on each channel. A die-plane that misses its status
+  // leaves its wordline in flight, so the run stops waiting well inside the
+  // stuck watchdog and names it.
+  task automatic test_planes();
+    int     order [16];
+    longint start;
+    bit     quiet = 0;
+    max_cycles = 260000;
+
+    for (int c = 0; c < 4; c++) begin
+      desc_t q [$];
+      foreach (order[i]) order[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        int j = range(0, i);
+        int t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+      foreach (order[i]) void'(build_wl(q, c, order[i], 1500 + 16 * c + order[i], 0, 0, 1, 1, 0));
+      foreach (q[i]) lane_q[c].push_back(q[i]);
+    end
+    push_lanes();
+
+    start = cyc;
+    while (!quiet && cyc - last_progress < STUCK_CYCLES / 2) begin
+      @(posedge clk);
+      quiet = ref_model.outstanding == 0 && ftl_q.size() == 0 && !ftl_busy && bm_idle;
+      for (int c = 0; c < 4; c++) if (!fic_idle[c]) quiet = 0;
+    end
+    $display("planes: cycle %0d, %0d cycles after the first descriptor, %0d handles outstanding", cyc, cyc - start, ref_model.outstanding);
+
+    for (int c = 0; c < 4; c++) begin
+      for (int dp = 0; dp < 16; dp++) begin
+        int key = wl_key(c, dp >> 1, dp % 2, 1500 + 16 * c + dp, 0);
+        if (dp_confirms[c][dp] != 1 || dp_verifies[c][dp] != 1)
+          fail($sformatf("planes: ch%0d die %0d plane %0d took %0d program-confirms and %0d read-verifies, expected one each",
+                         c, dp >> 1, dp % 2, dp_confirms[c][dp], dp_verifies[c][dp]));
+        if (!ref_model.wls.exists(key) || ref_model.wls[key].state != WL_DONE)
+          fail($sformatf("planes: %s was not released", key_name(key)));
+      end
+      $display("planes: channel %0d confirms %p", c, dp_confirms[c]);
+      $display("planes: channel %0d verifies %p", c, dp_verifies[c]);
+    end
+    if (!quiet) begin
+      ref_model.dump();
+      report();
+      $finish;
+    end
+  endtask
+
   initial begin : main
     int seed;
     seed = 1;
@@ -1873,6 +1942,7 @@ module osp_tb;
       "faults": test_faults();
       "config_resets": test_config_resets();
       "config_window": test_config_window();
+      "planes": test_planes();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();
