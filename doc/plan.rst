@@ -268,7 +268,10 @@ four times in the same orientation.
      - one ``fakeram_256x64`` (gather), one ``fakeram7_128x64``
        (scoreboard)
 
-That makes about 109,000 placed cells and 22 macros. The parameter that
+That makes about 109,000 placed cells and 22 macros. The spare cells of
+section Spare cells (465 in each partition and 325 in the top in release
+1.2) stand beside these figures and outside them, and so do the decap,
+tap, tie and fill cells. The parameter that
 moves the partition size most is ``SLOTS``. It started at 32 and was set
 after the first synthesis to 40, the value between 16 and 48 that brings the
 partition nearest 23,000 cells (22,918 at 40 against 20,866 at 32). It sets
