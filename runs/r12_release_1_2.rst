@@ -155,9 +155,9 @@ The landing checks of the new base (``make ci``) ran in a fresh clone of
 the lock folder beside it: 9 of 9 steps passed in 1,278 s, above the aim
 of 20 minutes (the partition's function checks took 1,272 s on 6 threads).
 The same test of ``1f34c6e``, which adds the run ``planes``, passed 9 of 9
-in 1,068 s on an otherwise idle machine, the partition's function checks in
-1,062 s. The first test shared the machine with other work for part of its
-time.
+in 1,068 s, the partition's function checks in 1,062 s. Why the first
+test's function checks were slower, with a shorter bench, was not looked
+into.
 
 Release run
 -----------
