@@ -204,16 +204,17 @@ $(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS
 
 build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
 
-# The release that main builds. An older release is built from its own
+# Release 1.3: the ECO on the 1.2 top, and the folder of links that
+# presents it as the release's top. An older release is built from its own
 # commit (README, Releases).
-RELEASE ?= 1.2
+include eco/eco.mk
 
 # Hand-off for chip integration
 # Views of the top are written from its final database with the parasitics
 # of the sign-off run that judged it, each corner in a session of its own,
 # and the boundary SDC for each mode and corner from the block's own
 # constraints. build/handoff/ is then laid out afresh with its manifest.
-HANDOFF_BUILD := $(BUILD)
+# HANDOFF_BUILD is the folder that holds the release's levels (eco/eco.mk).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 TOP_VIEWS := $(HANDOFF_BUILD)/moshi_osp/views
