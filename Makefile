@@ -313,14 +313,17 @@ ci-flow: $(BUILD)/osp_chan/6_scan_stitch.odb
 
 # The floorplan check must refuse the placed partition with a bank turned
 # R90, and with a spare group taken out.
+FLOORPLAN_TEST := $(BUILD)/checks/test_floorplan
+
 test-floorplan-check: $(BUILD)/osp_chan/6_scan_stitch.def
-	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_r90.sh
-	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_spare_group.sh
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch WORK=$(FLOORPLAN_TEST) tests/cases/floorplan_check_r90.sh
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch WORK=$(FLOORPLAN_TEST) tests/cases/floorplan_check_spare_group.sh
 
 test-floorplan-spares: $(BUILD)/osp_chan/6_scan_stitch.def
-	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch tests/cases/floorplan_check_spare_group.sh
+	OPENROAD=$(OPENROAD) STAGE=6_scan_stitch WORK=$(FLOORPLAN_TEST) tests/cases/floorplan_check_spare_group.sh
 
-# The scan shift bench must refuse a chain that takes a spare flop.
+# The scan shift bench must refuse a chain that takes a spare flop, with no
+# list of used spares and with a list that leaves it out.
 test-scan-shift-spares: $(CHECK_NETLIST_osp_chan) $(CHECK_CHAINS_osp_chan)
 	NETLIST=$(CHECK_NETLIST_osp_chan) CHAINS=$(CHECK_CHAINS_osp_chan) tests/cases/scan_shift_spare.sh
 

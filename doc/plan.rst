@@ -1155,6 +1155,22 @@ spare cells, their ties included, in a row of their own, except in a GDS,
 which keeps no instance names. The locked ``cells`` ceiling is judged on
 the synthesized netlist, so the spares lie outside it.
 
+An ECO that uses spare cells writes the list of them, each with its master,
+and the floorplan check, the scan shift and the Vt report take that list.
+A listed cell must have an input off the ties and a load on its output, a
+listed flop must be clocked, and a listed flop may stand in a chain of its
+own level. Every spare that is not listed is still held to its ties, and
+the Vt report counts used and unused spares in rows of their own. A group
+with a used cell is no longer whole. On the ECO's database the floorplan
+check therefore states the distance from the logic to the nearest whole
+group, and the number of cells beyond the level's distance (47 um in the
+top), without judging it, because an ECO moves no cell. In release 1.3
+the top's ECO used 58 cells of groups 15 to 20 along the strip, which
+leaves 17 whole groups and puts the farthest logic cell 120.8 um from one
+(22,090 of 30,330 cells beyond 47 um, against 44.6 um in release 1.2). A
+later ECO in the strip will therefore take cells from groups that are no
+longer whole.
+
 Partition
 ~~~~~~~~~
 

@@ -125,3 +125,40 @@ $(RELEASE_BUILD)/links:
 $(RELEASE_BUILD)/moshi_osp/final.odb $(RELEASE_BUILD)/moshi_osp/final.v $(RELEASE_BUILD)/moshi_osp/final.gds: \
   $(RELEASE_BUILD)/moshi_osp/%: $(ECO_DIR)/% | $(RELEASE_BUILD)/links ;
 $(RELEASE_BUILD)/%: | $(RELEASE_BUILD)/links ;
+
+# Project checks of the ECO top, on the files that make eco left: scan shift
+# through the ECO's chains, the reset check, the floorplan and scan targets
+# of its final DEF, and the Vt report of its netlist and GDS. Each one but
+# the reset check reads the list of used spares.
+ECO_SPARES_USED := $(ECO_DIR)/spares_used.txt
+ECO_CHECKS := $(CHECKS)/$(ECO_LEVEL)
+
+.PHONY: checks-eco scan-shift-eco reset-check-eco check-eco vt-report-eco test-floorplan-used-spares
+
+checks-eco: scan-shift-eco reset-check-eco check-eco vt-report-eco
+
+scan-shift-eco reset-check-eco: CHECK_NETLIST_moshi_osp = $(ECO_DIR)/final.v
+scan-shift-eco: CHECK_CHAINS_moshi_osp = $(ECO_DIR)/6_scan_stitch.chains
+
+ECO_SCAN_OPTIONS = $(CHECK_PARTITION_moshi_osp) --used-spares $(ECO_SPARES_USED)
+
+scan-shift-eco: $(LVT_CELL_MODELS)
+	$(call scan_shift_sim,$(ECO_CHECKS)/scan_shift,$(CHECK_FILES_moshi_osp),$(CHECK_NETLIST_moshi_osp),$(CHECK_CHAINS_moshi_osp),$(ECO_SCAN_OPTIONS))
+	$(call scan_shift_report,$(ECO_CHECKS)/scan_shift,$(CHECK_NETLIST_moshi_osp),$(CHECK_CHAINS_moshi_osp),$(ECO_SCAN_OPTIONS))
+
+reset-check-eco: $(LVT_CELL_MODELS)
+	$(call reset_check_sim,$(ECO_CHECKS)/reset_check,$(CHECK_FILES_moshi_osp) $(CELL_MODELS),$(CHECK_NETLIST_moshi_osp),moshi_osp)
+	$(call reset_check_report,$(ECO_CHECKS)/reset_check,$(ECO_LEVEL),$(CHECK_NETLIST_moshi_osp),moshi_osp)
+
+check-eco:
+	LEVEL=moshi_osp STAGE=final DEF=$(ECO_DIR)/final.def SPARES_USED=$(ECO_SPARES_USED) \
+	  $(OPENROAD) -exit -no_init scripts/floorplan_check.tcl
+
+vt-report-eco:
+	python3 scripts/vt_report.py --level moshi_osp --used-spares $(ECO_SPARES_USED) $(ECO_DIR)/final.v $(ECO_DIR)/final.gds
+
+# The floorplan check must refuse the ECO top against a list of used spares
+# with a used flop and gate left out and four wrong entries.
+test-floorplan-used-spares:
+	OPENROAD=$(OPENROAD) DEF=$(ECO_DIR)/final.def USED=$(ECO_SPARES_USED) CHAINS=$(ECO_DIR)/6_scan_stitch.chains \
+	  WORK=$(ECO_CHECKS)/test_floorplan tests/cases/floorplan_check_used_spares.sh

@@ -410,14 +410,35 @@ proc next_in_chain {net} {
   return $found
 }
 
+# Spare cells that an ECO has used, one a line with its master, from the
+# file that SPARES_USED names. A used spare flop is traced like any other.
+set used_spares {}
+set used_given [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+if {$used_given} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set used_spares [lindex $line 0] [lindex $line 1]
+    } elseif {[string trim $line] ne ""} {
+      error "floorplan check: cannot parse '$line' in $::env(SPARES_USED)"
+    }
+  }
+  close $file
+}
+
 set flops {}
 set spare_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    if {[string match $spare(prefix)* [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $used_spares $name]} {
+      dict set flops $name 0
+      lappend used_flops $name
+    } elseif {[string match $spare(prefix)* $name]} {
       incr spare_flops
     } else {
-      dict set flops [$inst getName] 0
+      dict set flops $name 0
     }
   }
 }
@@ -435,6 +456,7 @@ foreach chain_setting $scan(chains) {
     set last ""
     set ended 0
     set spare_taken ""
+    set used_taken 0
     while {$net ne "NULL"} {
       set next [next_in_chain $net]
       if {[llength $next] != 1} {
@@ -454,6 +476,9 @@ foreach chain_setting $scan(chains) {
         break
       }
       dict set flops $name 1
+      if {$name in $used_flops} {
+        incr used_taken
+      }
       dict set clocks [clock_root [[$object findITerm CLK] getNet]] 1
       incr length
       set last $name
@@ -463,12 +488,24 @@ foreach chain_setting $scan(chains) {
     set last_is_first_stage [regexp {(^|\.)stage1($|[^A-Za-z0-9_])} $last]
     set ok [expr {$ended && $length > 0 && $clocks eq [list $root] && !$last_is_first_stage
       && $spare_taken eq ""}]
-    check $ok "chain $bit: $length flops on [join $clocks {, }] from scan_in\[$bit\] to scan_out\[$bit\][expr {$spare_taken ne "" ? ", takes spare $spare_taken" : ""}]"
+    check $ok "chain $bit: $length flops on [join $clocks {, }] from scan_in\[$bit\] to scan_out\[$bit\][expr {$used_taken ? ", $used_taken of them used spares" : ""}][expr {$spare_taken ne "" ? ", takes spare $spare_taken" : ""}]"
     incr traced $length
   }
 }
+set used_outside {}
+foreach name $used_flops {
+  if {![dict get $flops $name]} {
+    lappend used_outside $name
+    dict unset flops $name
+  }
+}
 set loose [llength [lsearch -all -exact [dict values $flops] 0]]
-check [expr {$loose == 0}] "every scan flop on a chain, $loose left over, $spare_flops spare flops outside the chains"
+set outside "$spare_flops[expr {$used_given ? " unused" : ""}] spare flops outside the chains"
+if {$used_given} {
+  append outside ", [expr {[llength $used_flops] - [llength $used_outside]}] used spare flops on chains\
+    and [llength $used_outside] outside them[expr {[llength $used_outside] ? " ([join $used_outside {, }])" : ""}]"
+}
+check [expr {$loose == 0}] "every scan flop on a chain, $loose left over, $outside"
 check [expr {$traced > 0}] "$expected_chains chains, $traced flops"
 
 # A synchronizer's first stage feeds no scan input but its own second stage.
@@ -489,7 +526,9 @@ dict for {name seen} $flops {
 check $paired "synchronizer first stages followed by their second stage"
 
 # spare cells: every group whole, inputs tied within it, flops clocked, and
-# every logic cell within the stated distance of a group
+# every logic cell within the stated distance of a group. A used spare is
+# held instead to being in use: an input off the ties, a load on its output
+# and, for a flop, a clock. Its group is no longer whole.
 set expected {}
 foreach entry $spare(group) {
   dict incr expected [lindex $entry 0] [lindex $entry 1]
@@ -513,10 +552,13 @@ foreach inst [$block getInsts] {
 set whole {}
 set spare_cells 0
 set flopless_groups 0
+set used_faults {}
+set used_groups 0
 dict for {index members} $groups {
   set found {}
   set x1 ""
   set loose {}
+  set used_members 0
   foreach inst $members {
     set master_name [[$inst getMaster] getName]
     dict incr found $master_name
@@ -532,6 +574,48 @@ dict for {index members} $groups {
     }
     if {![$inst isFixed]} {
       lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+    if {[dict exists $used_spares [$inst getName]]} {
+      incr used_members
+      set driven 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set loaded 1
+          }
+          continue
+        }
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} {
+              set driver [[$other getInst] getMaster]
+            }
+          }
+        }
+        if {$driver eq ""} {
+          lappend used_faults "[$inst getName]/$pin undriven"
+        } elseif {[$driver getName] ni [list $spare(tie_low) $spare(tie_high)]} {
+          set driven 1
+        }
+        if {[string match $spare(flop) $master_name] && $pin eq "CLK"
+            && ($net eq "NULL" || [clock_root $net] ni $spare(clocks))} {
+          lappend used_faults "[$inst getName]/CLK on no clock"
+        }
+      }
+      if {!$driven} {
+        lappend used_faults "[$inst getName] left tied"
+      }
+      if {!$loaded} {
+        lappend used_faults "[$inst getName] drives nothing"
+      }
+      continue
     }
     if {$master_name in [list $spare(tie_low) $spare(tie_high)]} {
       continue
@@ -593,19 +677,46 @@ dict for {index members} $groups {
       }
     }
   }
-  check [expr {[llength $missing] == 0 && [llength $loose] == 0}] \
-    "spare group $name whole, tied and fixed[expr {[llength $missing] + [llength $loose] ? ": [lrange [concat $missing $loose] 0 3]" : ""}]"
-  if {[llength $missing] == 0} {
-    lappend whole [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $name]
+  set faults [expr {[llength $missing] + [llength $loose] ? ": [lrange [concat $missing $loose] 0 3]" : ""}]
+  if {$used_members > 0} {
+    incr used_groups
+    check [expr {[llength $missing] == 0 && [llength $loose] == 0}] \
+      "spare group $name with $used_members of [llength $members] cells used, the rest tied, all fixed$faults"
+  } else {
+    check [expr {[llength $missing] == 0 && [llength $loose] == 0}] "spare group $name whole, tied and fixed$faults"
+    if {[llength $missing] == 0} {
+      lappend whole [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $name]
+    }
   }
 }
-check [expr {[llength $whole] > 0}] "[llength $whole] whole spare groups, $flopless_groups of them without flops, $spare_cells spare cells"
+set whole_count "[llength $whole] whole spare groups, $flopless_groups of them without flops, $spare_cells spare cells"
+if {$used_given} {
+  append whole_count ", [dict size $used_spares] used in $used_groups groups"
+}
+check [expr {[llength $whole] > 0}] $whole_count
+
+# Every listed spare must be a spare cell of its master in a group, and in use.
+if {$used_given} {
+  dict for {name master_name} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend used_faults "$name not in the design"
+    } elseif {![regexp "^[string map {* \\*} $spare(prefix)]\\d+_" $name]} {
+      lappend used_faults "$name is no spare cell"
+    } elseif {[[$inst getMaster] getName] ne $master_name} {
+      lappend used_faults "$name is [[$inst getMaster] getName], listed as $master_name"
+    }
+  }
+  check [expr {[llength $used_faults] == 0}] \
+    "[dict size $used_spares] used spares of $::env(SPARES_USED) in their groups and in use[expr {[llength $used_faults] ? ": [lrange $used_faults 0 7]" : ""}]"
+}
 
 set farthest {0 ""}
 set logic_cells 0
+set beyond 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match $spare(prefix)* [$inst getName]]
+  if {[$master isBlock] || ([string match $spare(prefix)* [$inst getName]] && ![dict exists $used_spares [$inst getName]])
       || [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [$master getName]]} {
     continue
   }
@@ -626,11 +737,24 @@ foreach inst [$block getInsts] {
   if {$nearest > [lindex $farthest 0]} {
     set farthest [list $nearest [$inst getName]]
   }
+  if {[um $nearest] > $spare(distance)} {
+    incr beyond
+  }
 }
 set farthest_um [um [lindex $farthest 0]]
-check [expr {$logic_cells > 0 && $farthest_um <= $spare(distance)}] \
-  [format "%d logic cells within %.1f um of a whole spare group, target %g (farthest %s)" \
-    $logic_cells $farthest_um $spare(distance) [lindex $farthest 1]]
+
+# The distance is the plan's target for a level as placed. An ECO uses
+# spares and moves no cell, so on its database the distance is stated with
+# the cells beyond the target, and is not judged.
+if {$used_given} {
+  puts [format "floorplan check: figure  %d logic cells, used spares included, within %.1f um of a whole spare group,\
+    %d beyond the plan's %g for the placed level, not judged after an ECO (farthest %s)" \
+    $logic_cells $farthest_um $beyond $spare(distance) [lindex $farthest 1]]
+} else {
+  check [expr {$logic_cells > 0 && $farthest_um <= $spare(distance)}] \
+    [format "%d logic cells within %.1f um of a whole spare group, target %g (farthest %s)" \
+      $logic_cells $farthest_um $spare(distance) [lindex $farthest 1]]
+}
 
 puts "floorplan check: $checks checks, $failures failed on $def"
 if {$failures > 0} {

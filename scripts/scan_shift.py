@@ -10,8 +10,28 @@ from pathlib import Path
 MARGIN = 256
 
 # Spare flops for metal ECOs are named by the layout's spare prefix, hold
-# their scan inputs tied, and belong to no chain.
+# their scan inputs tied, and belong to no chain. An ECO that uses some of
+# them lists them, and a used spare flop may then stand in a chain of the
+# level's own.
 SPARE = re.compile(r"^\\?spare\d+_")
+
+
+def read_used_spares(path):
+    if not path:
+        return {}
+    used = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"scan shift: cannot read used spares file {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2 or not SPARE.match(fields[0]):
+            sys.exit(f"scan shift: {path}:{number}: cannot parse '{line.strip()}' as a spare and its master")
+        used[fields[0].lstrip("\\")] = fields[1]
+    return used
 
 
 def read_chains(path):
@@ -73,6 +93,7 @@ def level_chains(args, ports, body):
     chains = read_chains(args.chains)
     for chain in chains:
         chain["name"] = f"chain {chain['bit']}"
+        chain["own"] = True
     if args.partition:
         module, chains_file = args.partition.split("=", 1)
         inner = read_chains(chains_file)
@@ -86,12 +107,18 @@ def level_chains(args, ports, body):
                      f"of {module} with {len(inner)} chains each")
         for index, bit in enumerate(free):
             source = inner[index % len(inner)]
-            chains.append(dict(source, bit=bit,
+            chains.append(dict(source, bit=bit, own=False,
                                name=f"{instances[index // len(inner)]} chain {source['bit']}"))
+
+    # The list names the level's own cells, so a partition's chains take no
+    # spare flop at all.
+    used = args.used
     for chain in chains:
-        taken = [flop for flop in chain["flops"] if SPARE.match(flop)]
+        taken = [flop for flop in chain["flops"]
+                 if SPARE.match(flop) and not (chain["own"] and flop.lstrip("\\") in used)]
         if taken:
-            sys.exit(f"scan shift: {chain['name']} takes spare flop {taken[0]}")
+            listed = ", which is not on the list of used spares" if used and chain["own"] else ""
+            sys.exit(f"scan shift: {chain['name']} takes spare flop {taken[0]}{listed}")
     chains.sort(key=lambda chain: chain["bit"])
     bits = [chain["bit"] for chain in chains]
     if bits != list(range(widths["scan_in"])):
@@ -100,14 +127,36 @@ def level_chains(args, ports, body):
 
 
 def spare_flops(body):
-    return [name for master, name in re.findall(r"^\s*(SDFH\w+)\s+(\S+)\s*\(", body, re.M)
+    return [name.lstrip("\\") for master, name in re.findall(r"^\s*(SDFH\w+)\s+(\S+)\s*\(", body, re.M)
             if SPARE.match(name)]
+
+
+# Every listed spare that is a flop must be a spare flop of the netlist.
+def check_used_spares(args, body):
+    flops = set(spare_flops(body))
+    for name, master in args.used.items():
+        if master.startswith("SDFH") and name not in flops:
+            sys.exit(f"scan shift: used spare {name} ({master}) is no spare flop of {args.netlist}")
+
+
+# Spare flops by where they stand: used in a chain, used outside the
+# chains, and unused
+def spare_summary(args, chains, body):
+    in_chains = {flop.lstrip("\\") for chain in chains if chain["own"] for flop in chain["flops"]}
+    flops = spare_flops(body)
+    used = [name for name in flops if name in args.used]
+    return {
+        "in the chains": [name for name in used if name in in_chains],
+        "outside the chains": [name for name in used if name not in in_chains],
+        "unused": [name for name in flops if name not in args.used],
+    }
 
 
 def write_bench(args):
     top, ports, body = netlist_top(args.netlist)
+    check_used_spares(args, body)
     chains = level_chains(args, ports, body)
-    spares = spare_flops(body)
+    spares = spare_summary(args, chains, body)
     shift_cycles = max(chain["length"] for chain in chains) + MARGIN
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -142,13 +191,17 @@ def write_bench(args):
             connections.append(f"    .{name}()")
     (out / "scan_dut.svh").write_text(
         f"  {top} dut (\n" + ",\n".join(connections) + "\n  );\n")
+    used = (f", {len(spares['in the chains'])} used spare flops in the chains and "
+            f"{len(spares['outside the chains'])} outside them" if args.used_spares else "")
     print(f"scan shift: {top}, {len(chains)} chains, {shift_cycles} shift cycles, "
-          f"{len(spares)} spare flops left out")
+          f"{len(spares['unused'])}{' unused' if args.used_spares else ''} spare flops left out{used}")
 
 
 def write_report(args):
     top, ports, body = netlist_top(args.netlist)
+    check_used_spares(args, body)
     chains = level_chains(args, ports, body)
+    spares = spare_summary(args, chains, body)
     try:
         log = Path(args.log).read_text(errors="replace")
     except OSError:
@@ -188,7 +241,13 @@ def write_report(args):
 
     header = ("bit", "chain", "clock", "length", "seen", "polarity", "seen", "unknown", "result")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    text = [f"Scan shift of {top} ({args.netlist}), {len(spare_flops(body))} spare flops outside the chains", ""]
+    text = [f"Scan shift of {top} ({args.netlist}), {len(spares['unused'])}{' unused' if args.used_spares else ''} "
+            f"spare flops outside the chains"]
+    if args.used_spares:
+        for place in ("in the chains", "outside the chains"):
+            names = spares[place]
+            text.append(f"  used spare flops {place}: {len(names)}{', ' if names else ''}{', '.join(names)}")
+    text.append("")
     for row in [header] + rows:
         text.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     text.append("")
@@ -207,10 +266,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--partition", help="MODULE=CHAINS of a partition whose chains pass through")
+    parser.add_argument("--used-spares", help="spare cells that an ECO has used, one a line with its master")
     parser.add_argument("--out", required=True)
     parser.add_argument("--log")
     parser.add_argument("--sim-exit", type=int, default=0)
     args = parser.parse_args()
+    args.used = read_used_spares(args.used_spares)
     if args.command == "bench":
         write_bench(args)
         return 0

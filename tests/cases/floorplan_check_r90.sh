@@ -6,7 +6,7 @@ set -euo pipefail
 build=${BUILD_ROOT:-build}
 stage=${STAGE:-7_detail_place}
 placed=$build/osp_chan/$stage.def
-work=$build/osp_chan/tests
+work=${WORK:-$build/osp_chan/tests}
 bad=$work/macro_r90.def
 mkdir -p "$work"
 
