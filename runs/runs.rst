@@ -784,6 +784,48 @@ and area).
      -
      -
      - 82,727 die
+   * - S47
+     - ``osp_chan``
+     - release 1.2 named by ``466e5a4``: ``make signoff`` of a fresh clone
+       with ``SIGNOFF_JOBS=8`` and no other flag
+     - sign-off, PASS (record 16 of 16)
+     - +121.3
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S48
+     - ``moshi_osp``
+     - the same ``make signoff``, 23 of 23 steps passed, ``git status``
+       clean
+     - sign-off, PASS (record 17 of 17)
+     - +53.6
+     - 0
+     - +11.7
+     - 3
+     - 0 judged
+     - 82,727 die
+   * - F9
+     - both, flat
+     - S47 and S48 parasitics
+     - flat timing, pass
+     - +53.7
+     - 0
+     - +11.1
+     -
+     -
+     -
+   * - H8
+     - ``moshi_osp``
+     - views from S47 and S48
+     - hand-off of release 1.2 at ``466e5a4 (clean)``, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
 with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
