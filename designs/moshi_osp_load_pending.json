@@ -82,7 +82,8 @@
       "+test=faults",
       "+test=config_resets",
       "+test=config_window",
-      "+test=planes"
+      "+test=planes",
+      "+test=load_pending"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,3 +162,19 @@ vt-report-eco:
 test-floorplan-used-spares:
 	OPENROAD=$(OPENROAD) DEF=$(ECO_DIR)/final.def USED=$(ECO_SPARES_USED) CHAINS=$(ECO_DIR)/6_scan_stitch.chains \
 	  WORK=$(ECO_CHECKS)/test_floorplan tests/cases/floorplan_check_used_spares.sh
+
+# The reset check of the patched RTL, from the copy
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,rtl/osp_pkg.sv $(sort $(patsubst $(ECO_SRC)/%,%,$(wildcard \
+  $(ECO_SRC)/rtl/macros/*.sv $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/chan/*.sv $(ECO_SRC)/rtl/top/*.sv))))
+
+.PHONY: reset-check-rtl-eco
+reset-check-rtl-eco: $(ECO_SRC)/patched
+	$(call reset_check_sim,$(ECO_CHECKS)/reset_check_rtl,$(ECO_RTL_FILES),$(ECO_SRC)/rtl/top/moshi_osp.sv,moshi_osp)
+	$(call reset_check_report,$(ECO_CHECKS)/reset_check_rtl,rtl,$(ECO_SRC)/rtl/top/moshi_osp.sv,moshi_osp)
+
+# The bench's load pending check must fail bench run load_pending on each
+# fault copy of release 1.3's RTL in tests/cases (a stale snapshot, a value
+# compare, a slow clear and a lost load), and pass on the RTL itself.
+.PHONY: test-load-pending-check
+test-load-pending-check: $(ECO_SRC)/patched
+	SOURCE_ROOT=$(ECO_SRC) tests/cases/load_pending_faults.sh $(ECO_CHECKS)/test_load_pending

@@ -21,14 +21,23 @@ set file [open $eco_dir/touched_nets.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file
 
-# Box around every used spare, 6 um wider on each side
-set box {}
+# Box around every used spare and every cell on a rerouted net, 6 um wider
+# on each side
+set boxes {}
 foreach name $used {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco picture: no instance $name in $eco_dir/final.def"
   }
-  set cell [$inst getBBox]
+  lappend boxes [$inst getBBox]
+}
+foreach name $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+}
+set box {}
+foreach cell $boxes {
   if {$box eq ""} {
     set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
   } else {
