@@ -353,6 +353,118 @@ that covers it exists and passes.
        ``rst_n``.
      - interface, Resets
      - closed, outcome stated
+   * - DR-31
+     - Release 1.2: channel 1 is in the program-setup of a QLC wordline and
+       its FIC holds ``ch1_cmd_ready`` low for 20 us. Firmware writes
+       ``CH1_CFG`` = 0x0 and reads 0x0 back and an unchanged
+       ``CH1_STATUS``, while the channel runs with 0x3 and keeps taking
+       descriptors until its FIC resumes. No register tells when a load
+       is in force.
+     - medium
+     - Release 1.3: ``CHn_STATUS`` [27] is a load pending flag, defined by
+       loads, and [31:28] a revision that reads 0x1. A metal-only ECO on
+       the 1.2 top's spare cells.
+     - bench run ``load_pending``, the load pending check of every run
+     - closed
+   * - DR-32
+     - Release 1.3 plan: a ``[frozen]`` layer list that names the layers
+       the patch may change. ``frozen`` holds the layers that it names, so
+       the first spare input lifted off its tie on M1 fails, and M6 to M9
+       go uncompared.
+     - high
+     - ``layers`` names the layers that the patch leaves alone: V5 and M6
+       up to M9. The patch keeps to M1 to M5, and the grid and IR drop
+       checks judge the supply shapes on M1, M2 and M5.
+     - the ECO top's ``frozen`` item
+     - closed
+   * - DR-33
+     - Release 1.3 plan: the ``pclk`` side learns of ``rst_n`` only through
+       the reload synchronizer, while the channel is disabled within 4
+       ``clk`` cycles. A ``CH0_STATUS`` read in the first ``pclk`` cycle
+       after a 6.25 ns reset pulse returns 0 in bit 27 while channel 0 runs
+       0x2.
+     - high
+     - The interface states that reads starting 5 ``clk`` cycles plus 4
+       ``pclk`` cycles after the fall of ``rst_n`` or later return 1, and
+       what earlier reads return. The bench's check skips those.
+     - bench run ``config_resets``, with the check active
+     - closed
+   * - DR-34
+     - Release 1.3 plan: a bit defined by values. With 0x3 running, a write
+       of 0x0 then 0x3 mid-wordline makes ``CH1_CFG`` and the running value
+       agree, so the bit reads 0, and then 0x0 lands at the boundary and
+       disables the channel for about 9 ``clk`` cycles.
+     - high
+     - The flag is defined by loads. It is set by a write or reset and
+       cleared only by a snapshot that started after the acknowledge of
+       the request that carried the load, which the turns of the two
+       handshakes ensure without a flop.
+     - bench run ``load_pending`` (write-then-revert case), and the fault
+       copy with a value compare
+     - closed
+   * - DR-35
+     - Release 1.3 plan: an assertion on the partition's loaded value
+       reaches inside ``dut``, which the ``design`` check refuses.
+     - high
+     - The check is made at the ports, from the bench's model of each
+       channel's loads.
+     - ``design``, every bench run
+     - closed
+   * - DR-36
+     - Release 1.3 plan: the smallest design needs the 4 ``clk`` and 4
+       ``pclk`` spare flops beside the APB registers, so a guard flop has
+       no room, and the scan shift check refuses any chain that holds a
+       spare.
+     - medium
+     - The guard costs no flop. The ECO writes the list of spares that it
+       uses, which the scan shift check, the floorplan check and the Vt
+       report read. The four ``pclk`` flags join chain 20. The four
+       ``clk`` flags use their scan multiplexer for the snapshot's capture
+       and stay out of the chains.
+     - change list (``runs/r13_release_1_3.rst``), scan shift check of the
+       ECO top
+     - closed
+   * - DR-37
+     - Release 1.3 plan: a revision in ``ID`` would patch the package that
+       the partition also compiles, and so change a partition source.
+     - medium
+     - The revision is a constant of the top's APB registers, read in
+       ``CHn_STATUS`` [31:28]. The package is not patched.
+     - the partition's ``levels`` and ``lock`` items
+     - closed
+   * - DR-38
+     - Release 1.3 change: ``CH1_CFG`` = 0x0 written in the ``pclk`` edge at
+       which a snapshot request rises, and 0x3 three cycles later. The
+       request waits for the snapshot and starts with 0x3 alone, so 0x0 is
+       never loaded, against the interface's rule that a later write is
+       loaded after the earlier one (223 of 400 such pairs between
+       wordlines, none in release 1.2).
+     - medium
+     - No change in the RTL, since a fix costs a ``pclk`` flop. The
+       interface states that writes of one channel made before the first
+       one's request starts are carried by one request with the newest
+       value, and its example covers both outcomes.
+     - interface, Configuration and status registers; bench run
+       ``load_pending``
+     - closed, outcome stated
+   * - DR-39
+     - Release 1.3 change: ``CHn_CFG`` writes 7 ``pclk`` cycles apart or
+       closer hold off every snapshot, since one starts only while no load
+       waits. Over 20 us of such writes no copy was made, against the
+       stated age of about 1 us.
+     - low
+     - No change. The interface states that each load request holds the
+       next snapshot back, and that the age of about 1 us holds while
+       writes are at least 1 us apart.
+     - interface, Configuration and status registers
+     - closed, outcome stated
+   * - DR-40
+     - Releases 1.2 and 1.3: a newer value of one channel follows an
+       earlier one 8 ``clk`` cycles after it lands, not the stated 9.
+     - low
+     - The interface states at most 9 ``clk`` cycles.
+     - interface, Configuration and status registers
+     - closed
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
@@ -372,6 +484,21 @@ channel took a descriptor or started a wordline before its first load. The
 last first load came 9.5 ``pclk`` cycles after ``rst_n`` rose without a
 write and 15.2 with one, inside the stated bound of 24 ``pclk`` plus 16
 ``clk`` cycles.
+
+Rows DR-31 to DR-37 come from the work order of release 1.3 and from a
+review of it by two reviewers working apart. Rows DR-38 to DR-40 come from
+the review of the change against the interface, before the layout work, by
+a reviewer who had not written it. That review worked DR-31's failing case,
+the write-then-revert case, writes that meet each reset (``rst_n`` alone,
+``presetn`` alone and both, with the write before, during and after each
+edge), back-to-back writes to one channel and to several, and a read in
+each phase of the snapshot handshake, in a simulation whose synchronizers
+took two or three edges at random while the two clocks slid in phase. No
+read returned 0 while a load of its channel was still to land, and no load
+landed after a read of 0. It recomputed the bounds: a load is in flight for
+at most 10 ``pclk`` plus 15 ``clk`` cycles after a write (stated 32 plus
+24), and the flag falls within 12 ``pclk`` plus 11 ``clk`` cycles of the
+last load (stated 13 plus 11).
 
 Recomputed in the first review and found sound: the top port budgets (532,
 587 and 772 ps), the retention path of five cycles with a worst stage of

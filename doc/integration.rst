@@ -314,6 +314,40 @@ arrival at the top's registers and the port slack moved, so the models of
 release 1.1 must not be mixed with this release's netlists. The figures
 below give the new values.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the top in metal and vias only, on release 1.2's spare
+cells. The partition is release 1.2's, with the same netlist, GDS, LEF and
+timing models. The top keeps its pins, pin order, outline, LEF footprint,
+supply pins and port budgets, and every cell of release 1.2 stays in its
+place. The new wiring lies on M1 to M5, so M6 to M9 and the vias from V5 up
+are those of release 1.2.
+
+Two registers fields are new (Moshi-OSP interface, Configuration and status
+registers). ``CHn_STATUS`` [27] is the load pending flag of channel N, and
+``CHn_STATUS`` [31:28] is the revision of the register map, 0x1 in release
+1.3 and 0 in releases 1.0 to 1.2. A load request now waits for a status
+snapshot in flight and the snapshots wait for the load requests, so a load
+is in flight for at most 32 ``pclk`` cycles plus 24 ``clk`` cycles after its
+write (24 plus 16 in release 1.2), and the status registers can be held at
+their last snapshot while ``CHn_CFG`` writes follow each other closely.
+
+To disable a channel and know that it is disabled, firmware reads
+``CH0_STATUS`` once after reset and checks that the revision is not 0. It
+then writes ``CHn_CFG`` = 0x0 and reads ``CHn_STATUS`` until bit 27 is 0.
+From that read on, the channel takes no descriptor and starts no wordline,
+while the programs, verifies and releases already under way complete. The
+same sequence tells when a change of the verify enable is in force. The
+read of 0 can take as long as the channel's FIC holds the wordline that is
+in progress, since a load lands only between wordlines. A read that starts
+within 5 ``clk`` cycles plus 4 ``pclk`` cycles after the fall of ``rst_n``
+proves nothing and must be repeated.
+
+The timing models of the top are written again from the ECO's layout. Its
+new paths are on ``pclk`` and inside the top, so the port timing of release
+1.2 stands; the figures below are from the release 1.3 runs.
+
 Hand-off
 --------
 

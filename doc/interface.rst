@@ -475,10 +475,10 @@ nothing. N is the channel, 0 to 3.
    * - 0x020 + 4N
      - ``CHn_STATUS``
      - RO
-     - 0
+     - 0x18000000
      - [6:0] queued descriptors, [13:7] of them deferred, [14] queue full
        with all deferred (stall), [20:15] open slots, [26:21] retention
-       entries in use
+       entries in use, [27] load pending, [31:28] revision (0x1)
    * - 0x030 + 4N
      - ``CHn_REJECTS``
      - RO
@@ -503,27 +503,82 @@ been verified.
 
 A write to ``CHn_CFG`` is carried to the ``clk`` domain by one synchronized
 request and acknowledge, and is loaded into the channel's own ``clk``
-registers only while the channel is between wordlines (no program-setup or
-confirm pending). A write that arrives while an earlier one still waits for
-its load is loaded after it, so the channel can run with the earlier value
-for a few cycles first.
+registers only while the channel is between wordlines: from the cycle in
+which it offers a wordline's confirm on ``chN_cmd``, taken by the FIC or
+not, until it offers the next wordline's first program-setup. Writes of one channel that come before the request of the
+first has started are carried by one request with the newest value, so the
+earlier value is never loaded. A write that comes after that request has
+started is loaded after the earlier one, so the channel can run with the
+earlier value for a few cycles first.
 
 Outside reset, once the loads in flight have completed, every channel runs
 with exactly the value that its ``CHn_CFG`` reads. This holds after any
 write and after either reset alone or both together. A load is in flight
-for at most 24 ``pclk`` cycles plus 16 ``clk`` cycles, counted from a
+for at most 32 ``pclk`` cycles plus 24 ``clk`` cycles (a snapshot in flight
+included), counted from a
 write's APB transfer or from the rise of a reset pin (the later rise, where
 both resets were asserted), and after that until the channel is between
 wordlines. Where an earlier value of the same channel loads at that
-boundary, the newer one follows 9 ``clk`` cycles later. For example, a
+boundary, the newer one follows at most 9 ``clk`` cycles later. For example, a
 channel that stays between wordlines after ``CHn_CFG`` is written runs with
-the new value 24 ``pclk`` cycles plus 16 ``clk`` cycles later at the latest.
+the new value 32 ``pclk`` cycles plus 24 ``clk`` cycles later at the latest.
 A write made while ``rst_n`` is held is loaded after the reset ends.
 
 The status registers are snapshots taken in the ``clk`` domain by the same
-kind of handshake as ``CHn_CFG`` writes, and are at most about 1 us old
-when read. After ``presetn`` they read 0 until the first snapshot, about
-100 ns later.
+kind of handshake as ``CHn_CFG`` writes. The two handshakes take turns: a
+load request starts only between snapshots, and no snapshot starts while a
+load request waits or is in flight. A snapshot is at most about 1 us old
+when read, while ``CHn_CFG`` writes are at least 1 us apart. Each load
+request holds the next snapshot back by up to 10 ``pclk`` cycles plus 8
+``clk`` cycles, so writes that follow each other more closely than that
+hold the status registers at their last snapshot for as long as they go on.
+After ``presetn`` the fields [26:0] of ``CHn_STATUS`` and the counters read
+0 until the first snapshot, about 100 ns later, or about 300 ns later where
+firmware writes the four ``CHn_CFG`` at once.
+
+``CHn_STATUS`` [31:28] is the revision of the register map. It reads 0x1
+in every read of ``CHn_STATUS``, also before the first snapshot. Releases
+1.0 to 1.2 read 0 there and have no load pending flag, so firmware reads
+the revision of ``CH0_STATUS`` once to know whether bit 27 has a meaning.
+
+Load pending
+~~~~~~~~~~~~
+
+``CHn_STATUS`` [27] tells firmware whether a load of channel N is in
+flight. It is defined by loads, not by values: it reads 1 from a write of
+``CHn_CFG`` or a reset until every load of channel N requested by then has
+landed in the channel, and 0 after that. A write of the value that the
+channel already runs is a load like any other. When a read returns 0, no
+load of channel N is in flight, the channel runs with the value that
+``CHn_CFG`` reads, and no further load of N happens until the next write
+of ``CHn_CFG`` or the next reset.
+
+The flag is held in the ``pclk`` domain. A write sets it in the cycle of
+its APB transfer, so a read that starts in the next cycle returns 1. The
+flag stays 1 while the load waits for its request, and while the ``clk``
+side asks for a reload after ``rst_n``. Only a status snapshot clears it,
+and only a snapshot that started after the ``pclk`` side saw the
+acknowledge of the request that carried the load. That snapshot holds the
+``clk`` side's own flag, which is 1 from the capture of the load until the
+partition takes it at a wordline boundary. A snapshot captured in the same
+``clk`` edge as a request, or earlier, never clears the flag, because the
+handshakes take turns.
+
+After the last load of channel N lands, the flag reads 0 within 13
+``pclk`` cycles plus 11 ``clk`` cycles, while no other load request starts.
+Each load request of any channel that starts meanwhile holds the next
+snapshot back and adds at most 10 ``pclk`` cycles plus 8 ``clk`` cycles.
+For example, firmware that writes ``CH1_CFG`` = 0x0 while channel 1 is in
+the program-setup of a QLC wordline reads bit 27 = 1 until the channel has
+reached the wordline boundary and taken the load, however long its FIC
+holds ``ch1_cmd_ready`` low, and reads 0 at most 13 ``pclk`` cycles plus 11
+``clk`` cycles after that. A write of 0x0 followed by 0x3 while the channel
+is mid-wordline keeps the flag at 1 until the last load has landed, even
+though ``CH1_CFG`` and the running value both read 0x3 before it lands. If
+the second write came after the first one's request had started, the
+channel takes 0x0 at the wordline boundary and 0x3 at most 9 ``clk``
+cycles later; if it came before, one load of 0x3 is made. Either way a read
+of 0 means that the channel runs 0x3 and that 0x0 will not be loaded.
 
 Resets
 ------
@@ -546,8 +601,8 @@ pages and returns no status for commands taken before the reset. The
 channel is disabled, and when the reset ends the ``clk`` side asks for every
 ``CHn_CFG`` value again and loads it. Until that first load has landed a
 channel takes no descriptor and starts no wordline. A channel out of reset
-is between wordlines, so the load lands within the bound above, 24 ``pclk``
-cycles plus 16 ``clk`` cycles after ``rst_n`` rises (after the later rise,
+is between wordlines, so the load lands within the bound above, 32 ``pclk``
+cycles plus 24 ``clk`` cycles after ``rst_n`` rises (after the later rise,
 where both resets were asserted). Descriptors sent meanwhile stay queued
 in order and are not offered to the channel before its load, so
 ``CHn_STATUS`` counts them as queued and not as deferred. The ``pclk``
@@ -557,9 +612,19 @@ disabled throughout. A write that was in
 flight when ``rst_n`` fell is not lost, since the value that is loaded
 again is the one that ``CHn_CFG`` holds.
 
+The ``pclk`` side learns of ``rst_n`` only through the reload request and
+its synchronizer. A read of ``CHn_STATUS`` that starts 5 ``clk`` cycles
+plus 4 ``pclk`` cycles after the fall of ``rst_n``, or later, returns load
+pending = 1 until the reload of every channel has landed. A read that
+starts earlier is outside that rule: it returns the flag as the earlier
+loads left it, which can be 0 while the reset has already disabled the
+channel.
+
 ``presetn`` alone resets the APB registers, and the ``CHn_CFG`` registers
 read 0x3. When the reset ends, a load of 0x3 starts for every channel, and
-each channel takes it at its next wordline boundary. Work under way is not
+each channel takes it at its next wordline boundary. Every ``CHn_STATUS``
+reads load pending = 1 from the first cycle after the reset until that
+load has landed. Work under way is not
 changed by it, and a channel that was disabled takes descriptors again once
 the load has completed. A write that was in flight when ``presetn`` fell can
 still be loaded first, and the load of 0x3 then replaces it.

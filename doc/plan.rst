@@ -155,6 +155,18 @@ The status registers are snapshots taken through the same kind of
 handshake. The register map is in Moshi-OSP interface, Configuration and
 status registers.
 
+From release 1.3 each channel has a load pending flag in ``CHn_STATUS``
+(DR-31). The ``clk`` side's flag is 1 from the capture of a load until the
+partition takes it, and travels with the snapshot. The ``pclk`` side's flag
+is set while a write or reset waits for its request and while the reload
+request of ``rst_n`` is seen, and only a snapshot copy clears it. A copy
+may clear it only if its snapshot started after the acknowledge of the
+request that carried the load, so the two handshakes take turns: a request
+starts only while no snapshot is in flight, and no snapshot starts while a
+load waits or its request is in flight (DR-34, DR-38, DR-39). The release
+made the change in metal on release 1.2's spare cells, and the plan's
+figures for the top's logic stand (``runs/r13_release_1_3.rst``).
+
 Limits and special cases
 ------------------------
 
