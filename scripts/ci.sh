@@ -63,7 +63,10 @@ flow_checks() {
 
 # Coverage joins the function checks from RTL freeze on. The function checks
 # of both levels and the flow checks run side by side, on 5, 6 and 4 threads.
-signoff_run top-function signoff/moshi_osp.toml --only lock,design,bench,coverage,mutants -j 5 \
+# The top's function checks run on the RTL of the release, the 1.2 sources
+# with the ECO's patch applied in a copy.
+make eco-src > build/ci/eco_src.log 2>&1 || { tail -20 build/ci/eco_src.log; exit 1; }
+signoff_run top-function signoff/moshi_osp_load_pending.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out build/ci/signoff_top &
 signoff_run partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/ci/signoff_partition &

@@ -159,13 +159,19 @@ def main():
     (out / "reports").mkdir()
     report = []
     for level in LEVELS:
-        checked = [str(out / f"netlist/{level}{suffix}") for suffix in (".v", "_synth.v")] + [str(out / f"gds/{level}.gds")]
-        result = subprocess.run([sys.executable, "scripts/vt_report.py", "--level", level, *checked],
-                                capture_output=True, text=True)
-        report.append(result.stdout + result.stderr)
-        if result.returncode != 0:
-            (out / "reports/vt_report.txt").write_text("".join(report))
-            sys.exit(f"handoff: the Vt report of {level} exited {result.returncode}")
+        # The final netlist of a level that an ECO changed is read with the
+        # ECO's list of used spare cells, which the other files lack.
+        used = Path(build) / level / "spares_used.txt"
+        calls = [[str(out / f"netlist/{level}.v")], [str(out / f"netlist/{level}_synth.v"), str(out / f"gds/{level}.gds")]]
+        if used.exists():
+            calls[0] = ["--used-spares", str(used), *calls[0]]
+        for checked in calls:
+            result = subprocess.run([sys.executable, "scripts/vt_report.py", "--level", level, *checked],
+                                    capture_output=True, text=True)
+            report.append(result.stdout + result.stderr)
+            if result.returncode != 0:
+                (out / "reports/vt_report.txt").write_text("".join(report))
+                sys.exit(f"handoff: the Vt report of {level} exited {result.returncode}")
     (out / "reports/vt_report.txt").write_text("".join(report))
     origin["reports/vt_report.txt"] = "scripts/vt_report.py on the netlists and GDS of each level"
     for level in LEVELS:
