@@ -11,8 +11,9 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
-F8, H7). B9 and T8 are the layouts of ``d717641`` with the
-changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
+F8, H7), and ``r13_release_1_3`` (E3, S49, S50, F10, H9). S47, S48, F9
+and H8 are the release run that names release 1.2 by ``466e5a4``. B9 and
+T8 are the layouts of ``d717641`` with the changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
 below the table. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
 
@@ -820,6 +821,58 @@ and area).
      - ``moshi_osp``
      - views from S47 and S48
      - hand-off of release 1.2 at ``466e5a4 (clean)``, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - E3
+     - ``moshi_osp``
+     - release 1.3 ECO on the 1.2 top (``eco/``), 58 spare cells, 108 nets
+     - ECO routed, 0 router violations, 0 wiring faults
+     - +41.5
+     -
+     - +11.8
+     -
+     - 0
+     - 82,727 die
+   * - S49
+     - ``osp_chan``
+     - release 1.2's partition, working build of release 1.3
+     - sign-off, PASS (record 16 of 16)
+     - +121.3
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S50
+     - ``moshi_osp_load_pending``
+     - E3, whole working run with ``--record``; partial trials before it
+       passed ``frozen``, ``equiv``, ``rtl``, ``structure``,
+       ``crossings``, ``slack``, ``electrical``, ``clocks`` and ``bench``
+     - sign-off, PASS (frozen, goals)
+     - +52.7
+     - 0
+     - +12.0
+     -
+     - 0 judged
+     - 82,727 die
+   * - F10
+     - both, flat
+     - S49 and S50 parasitics
+     - flat timing, pass
+     - +52.8
+     - 0
+     - +9.3
+     -
+     -
+     -
+   * - H9
+     - ``moshi_osp_load_pending``
+     - views from S49 and S50
+     - hand-off of release 1.3 and its checks, pass
      -
      -
      -

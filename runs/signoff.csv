@@ -14,6 +14,21 @@ moshi_osp,setup_slack_ns,0.053592
 moshi_osp,synth_cells,15640
 moshi_osp,timed_endpoints,18394
 moshi_osp,wire_length_um,317626
+moshi_osp_load_pending,bench_page_cycles,4096
+moshi_osp_load_pending,bench_release_latency_cycles,5
+moshi_osp_load_pending,cell_area_um2,3810.16
+moshi_osp_load_pending,core_area_um2,81418.3
+moshi_osp_load_pending,die_area_um2,82727.2
+moshi_osp_load_pending,excepted_endpoints,2064
+moshi_osp_load_pending,exceptions,12
+moshi_osp_load_pending,hold_slack_ns,0.011981
+moshi_osp_load_pending,max_delays_ns,1.25
+moshi_osp_load_pending,period_ns,1.25
+moshi_osp_load_pending,power_mw,101.024
+moshi_osp_load_pending,setup_slack_ns,0.05269
+moshi_osp_load_pending,synth_cells,16124
+moshi_osp_load_pending,timed_endpoints,18434
+moshi_osp_load_pending,wire_length_um,321572
 osp_chan,bench_page_cycles,4096
 osp_chan,bench_release_latency_cycles,5
 osp_chan,cell_area_um2,4250.42
