@@ -409,27 +409,30 @@ Figures
 -------
 
 These figures change with the layout, and each names the run that measured
-it. S45 and S46 are the whole sign-off runs of the partition and of the top
-of release 1.2 in one ``make signoff`` of the release commit, and F8 the
-flat timing of the same run.
+it. S51 and S52 are the whole sign-off runs of the partition and of the ECO
+top of release 1.3 in one ``make signoff`` of the release commit, and F11
+the flat timing of the same run. S45 and S46 are release 1.2's runs of the
+same partition and of the base of the top, whose clock tree the ECO left
+in place.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, top (by views)    +53.6 ps                               S46
-hold slack at FF, top                        +11.7 ps                               S46
-``clk`` setup slack at SS, partition         +121.3 ps                              S45
-hold slack at FF, partition                  +11.0 ps                               S45
-flat timing, ``func``                        setup +53.7 ps at SS, hold +11.1 ps    F8
+``clk`` setup slack at SS, top (by views)    +52.7 ps                               S52
+hold slack at FF, top                        +12.0 ps                               S52
+``clk`` setup slack at SS, partition         +121.3 ps                              S51
+hold slack at FF, partition                  +11.0 ps                               S51
+flat timing, ``func``                        setup +52.8 ps at SS, hold +9.3 ps     F11
                                              at FF
-static IR drop, top                          0.71% ``VDD``, 0.67% ``VSS``           S46
-static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S45
-power with the workload's activity           101.0 mW block, 22.3 mW partition      S46, S45
+static IR drop, top                          0.71% ``VDD``, 0.67% ``VSS``           S52
+static IR drop, partition                    0.15% ``VDD``, 0.16% ``VSS``           S51
+power with the workload's activity           101.0 mW block, 22.3 mW partition      S52, S51
 mean ``clk`` arrival, top registers          471 ps SS, 341 ps TT, 267 ps FF        S46
 mean ``clk`` arrival, partition registers    258 ps SS                              S45
 scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    S45
-scan chains of the top                       832, 831, 832 and 831 (``clk``),       S46
-                                             562 (``pclk``)
+scan chains of the top                       832, 831, 832 and 831 (``clk``),       S46,
+                                             566 (``pclk``, 562 and the four ECO    scan
+                                             flags)                                 shift
 cells, partition and top's own               23,519 and 15,614 logic cells, with    S45, S46
                                              465 and 325 spare cells
 decap, partition and top                     71.2 and 59.0 pF at TT (estimates)     final stage

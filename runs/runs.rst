@@ -12,7 +12,11 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
 F8, H7), and ``r13_release_1_3`` (E3, S49, S50, F10, H9). S47, S48, F9
-and H8 are the release run that names release 1.2 by ``466e5a4``. B9 and
+and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
+S52, F11 and H10 the release run that names release 1.3 by ``619848e``
+(DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
+1.2 top and ``ad448f29...`` for the ECO top, those of the working build;
+excerpt in ``runs/signoff/release_1_3_s51_s52.txt``). B9 and
 T8 are the layouts of ``d717641`` with the changes of ``76c7c1e``. S26 and S27 are the release run of 1.0, described
 below the table. Excerpts of the sign-off reports are in
 ``runs/signoff/``.
@@ -873,6 +877,49 @@ and area).
      - ``moshi_osp_load_pending``
      - views from S49 and S50
      - hand-off of release 1.3 and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - S51
+     - ``osp_chan``
+     - release 1.3 named by ``619848e``: ``make signoff`` of a fresh clone
+       with ``SIGNOFF_JOBS=10`` and no other flag
+     - sign-off, PASS (record 16 of 16)
+     - +121.3
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 12,999 die
+   * - S52
+     - ``moshi_osp_load_pending``
+     - the same ``make signoff``, 26 of 26 steps passed in 5,994 s,
+       ``git status`` clean
+     - sign-off, PASS (31 passed: frozen 13 of 13, goals, record 17 of 17)
+     - +52.7
+     - 0
+     - +12.0
+     -
+     - 0 judged
+     - 82,727 die
+   * - F11
+     - both, flat
+     - S51 and S52 parasitics, the same ``make signoff``
+     - flat timing, pass
+     - +52.8
+     - 0
+     - +9.3
+     -
+     -
+     -
+   * - H10
+     - ``moshi_osp_load_pending``
+     - views from S51 and S52, the same ``make signoff``; manifest of
+       release 1.3 at ``619848e`` (clean)
+     - hand-off and its checks, pass
      -
      -
      -
