@@ -237,6 +237,19 @@ timing in both modes at SS, TT and FF (F10), and ``make handoff`` and
 ``make check-handoff`` with a manifest that names release 1.3 and runs S49
 and S50 (H9, a working build, so its commit reads "modified").
 
+Release run and CI
+------------------
+
+One ``make signoff`` of a fresh clone of ``619848e`` (``build/`` a link to
+an empty cache folder, the lock folder beside it, ``SIGNOFF_JOBS=10`` and
+no other flag) passed 26 of 26 steps in 5,994 s: S51 and S52 SIGNOFF PASS
+with ``record`` 16 of 16 and 17 of 17, F11, H10 (manifest of release 1.3 at
+``619848e``, clean) and every own check and refusal test, with
+``git status`` clean at its end. Its final DEFs have the digests of the
+working build. CI of the same commit in a fresh clone with an empty home
+folder, ``CI=true`` and a read-only copy of the lock folder passed 9 of 9
+steps in 1,392 s, above the 20-minute aim.
+
 What was not done
 -----------------
 
