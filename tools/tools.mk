@@ -75,11 +75,3 @@ eqcheck-moshi_osp: eqcheck-%: build/%/1_synth.v $(EQCHECK_NETLIST_moshi_osp)
 LAYOUT_RUN := $(LAYPNR)
 equivalence-osp_chan: eqcheck-osp_chan
 equivalence-moshi_osp: eqcheck-moshi_osp
-
-# The ECO's patched copy of the sources (eco/eco.mk). Both run inside the
-# copy: synthesis of the patched top into $(1) against the partition view
-# $(2), and equivalence of the patched RTL with that synthesis in $(1), then
-# of that netlist with the ECO's netlist $(2), in the work folder $(3).
-SYNTH_TOP_IN_COPY = $(GATESYN) tools/synth.tcl moshi_osp $(1) $(2)
-EQUIVALENCE_IN_COPY = $(EQCHECK_JOB) moshi_osp $(1)/1_synth.v $(1)/1_synth_stages $(3) $(2) > $(3).log 2>&1 \
-  || { grep -a -v "at work" $(3).log | tail -20; exit 1; }; grep -a "Verdict" $(3).log
