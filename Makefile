@@ -18,7 +18,8 @@ include tools/tools.mk
 # The layout tool's command line (LAYOUT_RUN) comes from tools/tools.mk.
 OPENROAD ?= openroad
 
-.PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check test-floorplan-spares test-scan-shift-spares views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
+.PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check test-floorplan-spares test-scan-shift-spares \
+  test-load-pending-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
     picture-$(level) placed-picture-$(level) spares-$(level) check-$(level))
@@ -48,6 +49,7 @@ help:
 	@echo "ci-flow                 partition through global placement, with its checks"
 	@echo "test-floorplan-spares   the floorplan check refusing the partition without one spare group"
 	@echo "test-scan-shift-spares  the scan shift bench refusing a chain that takes a spare flop"
+	@echo "test-load-pending-check bench run load_pending failing on each fault copy of the RTL"
 	@echo "signoff                 every level rebuilt to GDS, signed off, and the project's checks"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -96,6 +98,10 @@ $(call layout_stage,$(1),9_global_route,global_route,$(BUILD)/$(1)/8_cts.odb)
 $(call layout_stage,$(1),10_detail_route,detail_route,$(BUILD)/$(1)/9_global_route.odb)
 $(call layout_stage,$(1),11_final,final,$(BUILD)/$(1)/10_detail_route.odb flow/decap.tcl flow/decap_cells.tsv)
 $(call layout_stage,$(1),12_eco,eco,$(BUILD)/$(1)/11_final.odb flow/decap.tcl flow/decap_cells.tsv)
+
+# The ECO stage takes the parasitics of the level's sign-off run where they
+# are newer than the routed database.
+$(BUILD)/$(1)/12_eco.odb: export ECO_PARASITICS := $(BUILD)/signoff/$(1)_900/parasitics
 
 $(BUILD)/$(1)/6_scan_stitch.chains: $(BUILD)/$(1)/6_scan_stitch.odb ;
 
@@ -204,21 +210,26 @@ $(PARTITION_VIEWS)/osp_chan.lef $(PARTITION_VIEWS)/osp_chan.v: $(PARTITION_VIEWS
 
 build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
 
-# Release 1.3: the ECO on the 1.2 top, and the folder of links that
-# presents it as the release's top. An older release is built from its own
+# The release that main builds. An older release is built from its own
 # commit (README, Releases).
-include eco/eco.mk
+RELEASE ?= 2.0
 
 # Hand-off for chip integration
 # Views of the top are written from its final database with the parasitics
 # of the sign-off run that judged it, each corner in a session of its own,
 # and the boundary SDC for each mode and corner from the block's own
 # constraints. build/handoff/ is then laid out afresh with its manifest.
-# HANDOFF_BUILD is the folder that holds the release's levels (eco/eco.mk).
+HANDOFF_BUILD := $(BUILD)
+
+# Output folders of signoff/moshi_osp_900.toml and signoff/osp_chan_900.toml
+TOP_SIGNOFF := $(HANDOFF_BUILD)/signoff/moshi_osp_900
+PARTITION_SIGNOFF := $(HANDOFF_BUILD)/signoff/osp_chan_900
+HANDOFF_SIGNOFF := --signoff moshi_osp=$(TOP_SIGNOFF) --signoff osp_chan=$(PARTITION_SIGNOFF)
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 TOP_VIEWS := $(HANDOFF_BUILD)/moshi_osp/views
-TOP_PARASITICS := $(HANDOFF_BUILD)/signoff/moshi_osp/parasitics/SS.spef
+TOP_PARASITICS := $(TOP_SIGNOFF)/parasitics/SS.spef
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Names of the sign-off runs for the manifest, such as "osp_chan=S22 moshi_osp=S23"
@@ -227,7 +238,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/moshi_osp.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/moshi_osp_$(corner).lib $(TOP_VIEWS)/moshi_osp_$(corner).arrival)
 BOUNDARY_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(TOP_VIEWS)/moshi_osp_$(mode)_$(corner).boundary.sdc))
-HANDOFF_INPUTS = $(shell python3 scripts/handoff.py --build $(HANDOFF_BUILD) --inputs)
+HANDOFF_INPUTS = $(shell python3 scripts/handoff.py --build $(HANDOFF_BUILD) $(HANDOFF_SIGNOFF) --inputs)
 HANDOFF_CHECK_CORNERS := ss ff
 
 $(HANDOFF_BUILD)/moshi_osp/views.md5: $(HANDOFF_BUILD)/moshi_osp/final.odb $(TOP_PARASITICS) flow/top_views.tcl \
@@ -264,7 +275,7 @@ $(BUILD)/handoff.md5: $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py 
 	  md5sum $(HANDOFF_INPUTS) scripts/handoff.py scripts/vt_report.py)
 
 $(HANDOFF)/MANIFEST.txt: $(BUILD)/handoff.md5
-	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF) --release $(RELEASE) $(addprefix --run ,$(HANDOFF_RUNS))
+	python3 scripts/handoff.py --build $(HANDOFF_BUILD) $(HANDOFF_SIGNOFF) --out $(HANDOFF) --release $(RELEASE) $(addprefix --run ,$(HANDOFF_RUNS))
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	@head -5 $(HANDOFF)/MANIFEST.txt
@@ -283,7 +294,7 @@ check-handoff: $(HANDOFF)/MANIFEST.txt
 	done; \
 	python3 scripts/handoff_timing.py --out $(HANDOFF_CHECK)/model_timing.txt \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/model_ports_$(corner).tsv \
-	    $(HANDOFF_BUILD)/signoff/moshi_osp/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
+	    $(TOP_SIGNOFF)/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level LEF=$(HANDOFF)/lef/$$level.lef NETLIST=$(HANDOFF)/netlist/$$level.v DEF=$(HANDOFF_BUILD)/$$level/final.def \
 	    TABLE=$(HANDOFF_CHECK)/pins_$$level.txt $(OPENROAD) -exit -no_init scripts/lef_pin_check.tcl \
@@ -298,7 +309,7 @@ test-handoff-pins: $(HANDOFF)/MANIFEST.txt
 	OPENROAD=$(OPENROAD) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK)/tests tests/cases/lef_pin_swap.sh
 
 test-handoff-timing:
-	HANDOFF_CHECK=$(HANDOFF_CHECK) SIGNOFF_TSV=$(HANDOFF_BUILD)/signoff/moshi_osp/timing/func/SS/sta.tsv \
+	HANDOFF_CHECK=$(HANDOFF_CHECK) SIGNOFF_TSV=$(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
 	  tests/cases/handoff_timing_shift.sh
 
 # CI: the partition through global placement and scan stitch, failing on an
@@ -326,6 +337,12 @@ test-floorplan-spares: $(BUILD)/osp_chan/6_scan_stitch.def
 # list of used spares and with a list that leaves it out.
 test-scan-shift-spares: $(CHECK_NETLIST_osp_chan) $(CHECK_CHAINS_osp_chan)
 	NETLIST=$(CHECK_NETLIST_osp_chan) CHAINS=$(CHECK_CHAINS_osp_chan) tests/cases/scan_shift_spare.sh
+
+# The bench's load pending check must fail bench run load_pending on each
+# fault copy of the RTL in tests/cases (a stale snapshot, a value compare, a
+# slow clear and a lost load), and pass on the RTL itself.
+test-load-pending-check:
+	tests/cases/load_pending_faults.sh $(CHECKS)/test_load_pending
 
 # Every landing: bench and mutants, partition flow with its checks,
 # equivalence and the early sign-off of both levels

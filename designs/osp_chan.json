@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     }
   ],
   "reset": {
@@ -71,7 +71,8 @@
       "+test=faults",
       "+test=config_resets",
       "+test=config_window",
-      "+test=planes"
+      "+test=planes",
+      "+test=load_pending"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,20 +55,17 @@ flow_checks() {
   run scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-scan-shift-spares test-reset-check reset-check-rtl \
     CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
   run partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
-  signoff_run partition-early signoff/osp_chan.toml --early build/osp_chan/6_scan_stitch.def \
+  signoff_run partition-early signoff/osp_chan_900.toml --early build/osp_chan/6_scan_stitch.def \
     --out build/ci/early_partition
   run top-synthesis make synth-moshi_osp PARTITION_LIB=
-  signoff_run top-early signoff/moshi_osp.toml --early build/moshi_osp/1_synth.v --out build/ci/early_top
+  signoff_run top-early signoff/moshi_osp_900.toml --early build/moshi_osp/1_synth.v --out build/ci/early_top
 }
 
 # Coverage joins the function checks from RTL freeze on. The function checks
 # of both levels and the flow checks run side by side, on 5, 6 and 4 threads.
-# The top's function checks run on the RTL of the release, the 1.2 sources
-# with the ECO's patch applied in a copy.
-make eco-src > build/ci/eco_src.log 2>&1 || { tail -20 build/ci/eco_src.log; exit 1; }
-signoff_run top-function signoff/moshi_osp_load_pending.toml --only lock,design,bench,coverage,mutants -j 5 \
+signoff_run top-function signoff/moshi_osp_900.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out build/ci/signoff_top &
-signoff_run partition-function signoff/osp_chan.toml --only lock,design,bench,coverage,mutants -j 6 \
+signoff_run partition-function signoff/osp_chan_900.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/ci/signoff_partition &
 flow_checks &
 wait

@@ -1,7 +1,7 @@
 # Flat timing of the whole block from both levels' sign-off outputs
 
-TOP_OUT ?= build/signoff/moshi_osp
-PARTITION_OUT ?= build/signoff/osp_chan
+TOP_OUT ?= build/signoff/moshi_osp_900
+PARTITION_OUT ?= build/signoff/osp_chan_900
 FLAT_DIR := build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff

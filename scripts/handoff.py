@@ -22,7 +22,7 @@ LIBRARY_LISTS = ("lib_ss", "lib_tt", "lib_ff", "lef", "dont_use", "dont_use_synt
 SRAMS = ("fakeram_256x64", "fakeram7_128x64")
 
 
-def copied_files(build):
+def copied_files(build, signoff):
     """Each delivered copy as (place in the hand-off, source)."""
     files = []
     for level in LEVELS:
@@ -31,7 +31,7 @@ def copied_files(build):
             (f"netlist/{level}.v", f"{build}/{level}/final.v"),
             (f"netlist/{level}_synth.v", f"{build}/{level}/1_synth.v"),
             (f"lef/{level}.lef", f"{build}/{level}/views/{level}.lef"),
-            (f"spef/{level}.spef", f"{build}/signoff/{level}/parasitics/SS.spef"),
+            (f"spef/{level}.spef", f"{signoff[level]}/parasitics/SS.spef"),
         ]
         files += [(f"lib/{level}_{corner}.lib", f"{build}/{level}/views/{level}_{corner}.lib")
                   for corner in CORNERS]
@@ -98,14 +98,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="output folder of the level's sign-off run, default BUILD/signoff/LEVEL")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
-                        help="name of the sign-off run in build/signoff/LEVEL")
+                        help="name of the level's sign-off run")
     parser.add_argument("--release", default="", help="release name for the manifest, such as 1.1")
     parser.add_argument("--inputs", action="store_true", help="print the input files and stop")
     arguments = parser.parse_args()
     build = arguments.build
+    signoff = {level: f"{build}/signoff/{level}" for level in LEVELS}
+    signoff.update(entry.split("=", 1) for entry in arguments.signoff)
 
-    files = copied_files(build)
+    files = copied_files(build, signoff)
     if arguments.inputs:
         print(" ".join([source for _, source in files] + arrival_files(build)))
         return 0
@@ -119,7 +123,7 @@ def main():
     # Sign-off reports, with the digests of the files each run judged
     reports = {}
     for level in LEVELS:
-        path = Path(f"{build}/signoff/{level}/report.json")
+        path = Path(f"{signoff[level]}/report.json")
         if not path.is_file():
             sys.exit(f"handoff: no sign-off report {path}")
         report = json.loads(path.read_text())
@@ -232,7 +236,7 @@ def main():
         runs = [run_names.get(level, level) for level, judged_digest
                 in judged.get(judged_path(build, source), []) if judged_digest == digest]
         runs += [run_names.get(level, level) for level in LEVELS
-                 if source.startswith(f"{build}/signoff/{level}/")]
+                 if source.startswith(f"{signoff[level]}/")]
         note = source + (f", of sign-off run {' and '.join(sorted(set(runs)))}" if runs else "")
         for level in LEVELS:
             if not runs and source.startswith((f"{build}/{level}/final.v", f"{build}/{level}/views/{level}.lef",

@@ -1,6 +1,5 @@
 #!/bin/bash
-# Sign-off of what the release delivers, from the committed files: the partition
-# and the ECO top of release 1.3, then the project's own checks on them.
+# Sign-off of every level from the committed files, then the project's own checks.
 # Each step's log is in build/signoff_all/; every step runs even after a failure.
 set -u
 mkdir -p build/signoff_all
@@ -34,28 +33,27 @@ level() {
   step "$name" bash -c "signoff run signoff/$name.toml -j $jobs $flags ${!extra:-} | tail -40 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
 
-# Layout of both levels, their ECO stages included, and the release's ECO on
-# the 1.2 top
-step build make final-osp_chan views-osp_chan final-moshi_osp eco
+# Layout of both levels, ECO stages included
+step build make final-osp_chan views-osp_chan final-moshi_osp
 
 # One whole run at a time: the partition first, since the top's levels
 # check reads its verdict
-level osp_chan
-level moshi_osp_load_pending
+level osp_chan_900
+level moshi_osp_900
 
 # Project checks
 step equivalence-osp_chan make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/final.v
-step equivalence-eco make equivalence-eco
-step vt-report-osp_chan python3 scripts/vt_report.py build/osp_chan/final.v build/osp_chan/final.gds
-step vt-report-eco make vt-report-eco
+step equivalence-moshi_osp make equivalence-moshi_osp LATER_NETLIST_moshi_osp=build/moshi_osp/final.v
+step vt-report python3 scripts/vt_report.py build/osp_chan/final.v build/osp_chan/final.gds \
+  build/moshi_osp/final.v build/moshi_osp/final.gds
 step targets-osp_chan make check-osp_chan
-step targets-eco make check-eco
+step targets-moshi_osp make check-moshi_osp
 step scan-shift-osp_chan make scan-shift-osp_chan
-step scan-shift-eco make scan-shift-eco
-step reset-check-rtl make reset-check-rtl-eco
+step scan-shift-moshi_osp make scan-shift-moshi_osp
+step reset-check-rtl make reset-check-rtl
 step reset-check-osp_chan make reset-check-osp_chan
-step reset-check-eco make reset-check-eco
-step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp_load_pending PARTITION_OUT=build/signoff/osp_chan
+step reset-check-moshi_osp make reset-check-moshi_osp
+step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp_900 PARTITION_OUT=build/signoff/osp_chan_900
 
 # Hand-off views from the judged databases, and their checks. SIGNOFF_RUNS
 # names this run's levels in the manifest, such as "osp_chan=S22 moshi_osp=S23".
@@ -67,9 +65,8 @@ step vt-report-refuses tests/cases/vt_report_slvt.sh
 step scan-shift-refuses make test-scan-shift test-scan-shift-spares
 step floorplan-check-refuses make test-floorplan-check
 step reset-check-refuses make test-reset-check
-step floorplan-used-spares-refuses make test-floorplan-used-spares
 step load-pending-check-refuses make test-load-pending-check
-step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp_load_pending PARTITION_OUT=build/signoff/osp_chan
+step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp_900 PARTITION_OUT=build/signoff/osp_chan_900
 step handoff-pins-refuses make test-handoff-pins HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 step handoff-timing-refuses make test-handoff-timing
 

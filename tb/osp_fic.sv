@@ -284,13 +284,16 @@ module osp_fic
           if ($isunknown(cmd)) fail($sformatf("ch%0d command %h has unknown bits", CH, cmd));
           else take_command(cmd);
           cmd_pending = 0;
+          if (knob.cmd_limit[CH] && knob.cmd_takes[CH] > 0) knob.cmd_takes[CH]--;
         end
       end else begin
         if (cmd_valid !== 1'b0) fail($sformatf("ch%0d cmd_valid is %b", CH, cmd_valid));
         if (cmd_pending) fail($sformatf("ch%0d command %h withdrawn before it was taken", CH, cmd_prev));
         cmd_pending = 0;
       end
-      cmd_ready_q <= !knob.cmd_hold[CH] && chance(knob.cmd_ready_pct[CH]);
+      // with cmd_limit set, ready stays low once cmd_takes more commands are taken
+      cmd_ready_q <= !knob.cmd_hold[CH] && !(knob.cmd_limit[CH] && knob.cmd_takes[CH] == 0)
+                     && chance(knob.cmd_ready_pct[CH]);
 
       // data
       if (dat_valid === 1'b1) begin

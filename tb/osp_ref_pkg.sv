@@ -66,6 +66,8 @@ package osp_ref_pkg;
     bit spaced_status;
     bit bound_kept;
     bit cmd_hold [4];
+    bit cmd_limit [4];
+    int cmd_takes [4];
     bit fail_even_starts;
     bit rel_stalls;
     bit wrong_status;

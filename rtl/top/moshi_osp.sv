@@ -154,7 +154,9 @@ module moshi_osp
   logic             cfg_reload;
   logic             snapshot_request;
   logic             snapshot_acknowledge;
+  logic [3:0]       load_pending;
   logic [3:0][26:0] snapshot_status;
+  logic [3:0]       snapshot_load_pending;
   logic [3:0][31:0] snapshot_rejects;
   logic [3:0][31:0] snapshot_fails;
   logic [3:0][31:0] snapshot_programs;
@@ -328,6 +330,7 @@ module moshi_osp
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot_status      (snapshot_status),
+    .snapshot_load_pending (snapshot_load_pending),
     .snapshot_rejects     (snapshot_rejects),
     .snapshot_fails       (snapshot_fails),
     .snapshot_programs    (snapshot_programs)
@@ -343,7 +346,8 @@ module moshi_osp
     .reload       (cfg_reload),
     .cfg_valid    (cfg_valid),
     .cfg_data     (cfg_data),
-    .cfg_ack      (cfg_ack)
+    .cfg_ack      (cfg_ack),
+    .load_pending (load_pending)
   );
 
   osp_status u_status (
@@ -355,12 +359,14 @@ module moshi_osp
     .stall             (stall),
     .open_slots        (stat_open),
     .entries_used      (stat_entries),
+    .load_pending      (load_pending),
     .count_program     (count_program),
     .count_reject      (count_reject),
     .count_fail        (count_fail),
     .request           (snapshot_request),
     .acknowledge       (snapshot_acknowledge),
     .snapshot_status   (snapshot_status),
+    .snapshot_load_pending (snapshot_load_pending),
     .snapshot_rejects  (snapshot_rejects),
     .snapshot_fails    (snapshot_fails),
     .snapshot_programs (snapshot_programs)

@@ -3,7 +3,8 @@
 // the acknowledge has dropped again. A presetn sends the reset value of every channel, and a
 // reload request from the clk side sends every channel's value again. The status and counters
 // come back by a continuous snapshot handshake, and read as zero until the first snapshot after
-// a reset.
+// a reset. The two handshakes take turns, so that a snapshot that clears a channel's load pending
+// flag was started after the acknowledge of every load request that had set it.
 module osp_apb
   import osp_pkg::*;
 (
@@ -31,6 +32,7 @@ module osp_apb
   output logic             snapshot_request,
   input  logic             snapshot_acknowledge,
   input  logic [3:0][26:0] snapshot_status,
+  input  logic [3:0]       snapshot_load_pending,
   input  logic [3:0][31:0] snapshot_rejects,
   input  logic [3:0][31:0] snapshot_fails,
   input  logic [3:0][31:0] snapshot_programs
@@ -44,8 +46,13 @@ module osp_apb
   logic             mapped;
   logic             write;
 
+  localparam logic [3:0] REVISION = 4'h1;
+
   logic [3:0][1:0]  config_value;
   logic [3:0]       config_pending;
+  logic [3:0]       config_pending_next;
+  logic [3:0]       load_pending;
+  logic             config_busy;
   logic [3:0]       config_written;
   logic             cfg_acknowledge_sync;
   logic             cfg_loaded;
@@ -56,6 +63,7 @@ module osp_apb
 
   logic             snapshot_acknowledge_sync;
   logic             snapshot_request_q;
+  logic             snapshot_idle;
   logic             copy;
   logic             copy_valid;
   logic             copy_clk;
@@ -78,9 +86,10 @@ module osp_apb
       read_data = ID_VALUE;
     end else if (region == REG_CH_CFG[11:4]) begin
       read_data = {30'd0, config_value[channel]};
+    end else if (region == REG_CH_STATUS[11:4]) begin
+      read_data = {REVISION, load_pending[channel], copy_valid ? status_copy[channel] : 27'd0};
     end else if (copy_valid) begin
       case (region)
-        REG_CH_STATUS[11:4]:   read_data = {5'd0, status_copy[channel]};
         REG_CH_REJECTS[11:4]:  read_data = rejects_copy[channel];
         REG_CH_FAILS[11:4]:    read_data = fails_copy[channel];
         REG_CH_PROGRAMS[11:4]: read_data = programs_copy[channel];
@@ -136,8 +145,12 @@ module osp_apb
     .sync_out (cfg_reload_sync)
   );
 
+  // A request starts only between snapshots, and no snapshot starts while a
+  // request waits or is in flight.
+  assign snapshot_idle = !snapshot_request_q && !snapshot_acknowledge_sync;
   assign cfg_start = !cfg_request_q && !cfg_loaded && !cfg_acknowledge_sync
-                  && config_pending != 4'd0;
+                  && config_pending != 4'd0 && snapshot_idle;
+  assign config_busy = config_pending != 4'd0 || cfg_loaded || cfg_request_q;
 
   // A reload marks every channel only between requests, and not when all are
   // marked already. Its request is still seen high while the request that
@@ -145,14 +158,16 @@ module osp_apb
   assign cfg_reload_take = cfg_reload_sync && !cfg_request_q && !cfg_loaded
                         && !cfg_acknowledge_sync && config_pending != 4'hf;
 
+  assign config_pending_next = (cfg_start ? 4'd0 : config_pending) | config_written
+                             | {4{cfg_reload_take}};
+
   always_ff @(posedge pclk) begin
     if (reset) begin
       config_pending <= 4'hf;
       cfg_loaded <= 1'b0;
       cfg_request_q <= 1'b0;
     end else begin
-      config_pending <= (cfg_start ? 4'd0 : config_pending) | config_written
-                     | {4{cfg_reload_take}};
+      config_pending <= config_pending_next;
       cfg_loaded <= cfg_start;
       if (cfg_loaded) begin
         cfg_request_q <= 1'b1;
@@ -191,7 +206,7 @@ module osp_apb
       if (copy) begin
         snapshot_request_q <= 1'b0;
         copy_valid <= 1'b1;
-      end else if (!snapshot_acknowledge_sync) begin
+      end else if (!snapshot_acknowledge_sync && (snapshot_request_q || !config_busy)) begin
         snapshot_request_q <= 1'b1;
       end
     end
@@ -211,6 +226,20 @@ module osp_apb
     rejects_copy <= snapshot_rejects;
     fails_copy <= snapshot_fails;
     programs_copy <= snapshot_programs;
+  end
+
+  // Load pending flags. A flag is set while its channel's load waits for a
+  // request and while the clk side asks for a reload, and only a snapshot
+  // copy clears it. Copies that could predate the request's acknowledge never
+  // come, since the handshakes take turns.
+  for (genvar n = 0; n < 4; n++) begin : g_load_pending
+    always_ff @(posedge pclk) begin
+      if (reset || config_pending_next[n] || cfg_reload_sync) begin
+        load_pending[n] <= 1'b1;
+      end else if (copy) begin
+        load_pending[n] <= snapshot_load_pending[n];
+      end
+    end
   end
 
 endmodule

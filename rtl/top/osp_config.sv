@@ -1,7 +1,8 @@
 // Channel configuration on the clk side. A CHn_CFG write arrives from the APB registers by
 // one request and acknowledge, and is captured while the pclk data is held. Each channel then
 // offers its newest value on cfg_valid until the partition acknowledges the load, and keeps
-// cfg_valid low for four cycles after an acknowledge before it offers a newer value.
+// cfg_valid low for four cycles after an acknowledge before it offers a newer value. A load
+// is pending from its capture until the partition's acknowledge.
 module osp_config
   import osp_pkg::*;
 (
@@ -18,7 +19,10 @@ module osp_config
   // partitions
   output logic [3:0]      cfg_valid,
   output logic [3:0][1:0] cfg_data,
-  input  logic [3:0]      cfg_ack
+  input  logic [3:0]      cfg_ack,
+
+  // loads captured and not yet taken, for the status snapshot
+  output logic [3:0]      load_pending
 );
 
   logic            request_sync;
@@ -111,6 +115,7 @@ module osp_config
   end
 
   assign cfg_valid = offer_valid;
+  assign load_pending = newest_pending | offer_valid;
   assign cfg_data = offer_data;
 
 endmodule

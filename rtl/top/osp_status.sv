@@ -14,6 +14,7 @@ module osp_status
   input  logic [3:0]       stall,
   input  logic [3:0][5:0]  open_slots,
   input  logic [3:0][5:0]  entries_used,
+  input  logic [3:0]       load_pending,
 
   // scoreboard events
   input  logic [3:0]       count_program,
@@ -24,6 +25,7 @@ module osp_status
   input  logic             request,
   output logic             acknowledge,
   output logic [3:0][26:0] snapshot_status,
+  output logic [3:0]       snapshot_load_pending,
   output logic [3:0][31:0] snapshot_rejects,
   output logic [3:0][31:0] snapshot_fails,
   output logic [3:0][31:0] snapshot_programs
@@ -117,6 +119,7 @@ module osp_status
   always_ff @(posedge holding_clk) begin
     for (int n = 0; n < 4; n++) begin
       snapshot_status[n] <= {entries_used[n], open_slots[n], stall[n], deferred[n], queued[n]};
+      snapshot_load_pending[n] <= load_pending[n];
       snapshot_rejects[n] <= rejects[n];
       snapshot_fails[n] <= fails[n];
       snapshot_programs[n] <= programs[n];

@@ -3,8 +3,8 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-top_out=${TOP_OUT:-build/signoff/moshi_osp}
-partition_out=${PARTITION_OUT:-build/signoff/osp_chan}
+top_out=${TOP_OUT:-build/signoff/moshi_osp_900}
+partition_out=${PARTITION_OUT:-build/signoff/osp_chan_900}
 flat_dir=${FLAT_DIR:-build/flat/tests}
 layout_run=${LAYOUT_RUN:?LAYOUT_RUN must give the command line of the layout tool}
 spef=$partition_out/parasitics/SS.spef

@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 check=${HANDOFF_CHECK:-build/handoff_check}
-signoff=${SIGNOFF_TSV:-build/signoff/moshi_osp/timing/func/SS/sta.tsv}
+signoff=${SIGNOFF_TSV:-build/signoff/moshi_osp_900/timing/func/SS/sta.tsv}
 table=$check/model_ports_ss.tsv
 work=$check/tests
 bad=$work/model_ports_ss_late.tsv

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Bench run load_pending on the RTL and on a fault copy from each load_pending_*.patch here
 # Usage: tests/cases/load_pending_faults.sh SCRATCH_FOLDER (exit 0 when only the fault copies fail)
-# SOURCE_ROOT names the folder whose rtl/ and tb/ hold release 1.3's sources (the ECO's
-# patched copy); design.json of the project gives the file list and the clock.
+# SOURCE_ROOT may name another folder whose rtl/ and tb/ are run in place of the project's;
+# design.json of the project gives the file list and the clock.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

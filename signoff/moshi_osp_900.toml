@@ -1,15 +1,11 @@
-# Moshi-OSP top of release 1.3: the routed 1.2 top with the load pending
-# flags of the metal-only ECO (eco/load_pending.patch, eco/load_pending.tcl),
-# and the four channel partitions u_chan0 to u_chan3 as hard blocks of the
-# partition's run
-include = "signoff/moshi_osp.limits.toml"
-design = "designs/moshi_osp_load_pending.json"
+# Moshi-OSP top, with the four channel partitions u_chan0 to u_chan3 as hard blocks
+include = "signoff/moshi_osp_900.limits.toml"
+design = "design.json"
 
-# synth is the patched RTL's synthesis, which the ECO netlist is proved against
 [files]
-synth = "build/moshi_osp_load_pending/1_synth.v"
-def = "build/moshi_osp_load_pending/final.def"
-gds = "build/moshi_osp_load_pending/final.gds"
+synth = "build/moshi_osp/1_synth.v"
+def = "build/moshi_osp/final.def"
+gds = "build/moshi_osp/final.gds"
 
 # One SDC for both modes; OSP_MODE sets the clocks and holds the test pins.
 [[mode]]
@@ -81,11 +77,12 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# the channel partition, hardened by its own run (signoff/osp_chan.toml)
+# the channel partition, hardened by its own run (signoff/osp_chan_900.toml)
 [[macro]]
 name = "osp_chan"
 lef = "build/osp_chan/views/osp_chan.lef"
 gds = "build/osp_chan/final.gds"
+report = "build/signoff/osp_chan_900/report.json"
 lib = { slow = "build/osp_chan/views/osp_chan_ss.lib", typical = "build/osp_chan/views/osp_chan_tt.lib", fast = "build/osp_chan/views/osp_chan_ff.lib" }
 
 # resets, in functional use; test_mode bypasses the synchronizers only in test
@@ -142,13 +139,6 @@ scheme = "qualified"
 from = ["u_status.snapshot_status*", "u_status.snapshot_rejects*", "u_status.snapshot_fails*", "u_status.snapshot_programs*"]
 reason = "holding registers stay still from their capture until the next request, and the pclk copy is clocked only through a gate that the synchronized acknowledge opens"
 
-# load pending flags, clk to pclk: spare flops of the ECO, which keep their
-# spare names
-[[crossing]]
-scheme = "qualified"
-from = ["spare16_sdfhx1_0", "spare17_sdfhx1_0", "spare18_sdfhx1_0", "spare19_sdfhx1_0"]
-reason = "the clk side's load pending flags, captured with the status holding registers and still until the next snapshot request; each pclk flag takes its flag only in the cycle of a snapshot copy, which the synchronized acknowledge selects"
-
 # reserved fields and the APB byte offset
 [[allow]]
 what = "unread_input"
@@ -168,21 +158,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the top's five chains after global placement; the partitions' chains pass through"
-
-# The ECO changes metal and vias only: every 1.2 cell stays in its place,
-# fill and decap included, the spare cells that it uses among them. Its new
-# wiring lies on M1 to M5 and the vias between them, so V5 and M6 up to M9
-# hold the 1.2 top's shapes.
-[frozen]
-start = "build/moshi_osp/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# Budgets from the change list of the patched RTL's synthesis (runs/r13_release_1_3.rst)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 108

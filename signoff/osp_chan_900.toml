@@ -1,5 +1,5 @@
-# Channel partition osp_chan, hardened once and placed four times in moshi_osp
-include = "signoff/osp_chan.limits.toml"
+# Channel partition osp_chan at 900 MHz, hardened once and placed four times in moshi_osp
+include = "signoff/osp_chan_900.limits.toml"
 design = "designs/osp_chan.json"
 
 [files]
