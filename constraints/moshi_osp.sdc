@@ -10,7 +10,7 @@ if {[info exists ::env(OSP_MODE)]} {
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1250
+  set clk_period 1111
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
@@ -53,8 +53,8 @@ set_load 4 [all_outputs]
 # The clocks are asynchronous. Every crossing is a two-stage synchronizer or
 # data held still by a synchronized handshake, so each path is bounded by one
 # clk period, skew left out, and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -67,9 +67,9 @@ set apb [at_mean_arrival pclk]
 if {$mode eq "func"} {
   # Both resets are asynchronous at the pins and reach only the first stages
   # of their synchronizers, so they are bounded like a crossing, with no hold check.
-  set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency 1250 -from [get_ports presetn]
+  set_max_delay -ignore_clock_latency 1111 -from [get_ports presetn]
   set_false_path -hold -from [get_ports presetn]
 } else {
   # In shift the tester drives both resets in step with their clocks through
@@ -127,3 +127,17 @@ set_input_delay {*}$apb -max 500 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb -max 500 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
+
+# Scan pins outside shift
+# In func scan_en is held at 0, so no flop captures a scan input and the scan
+# outputs carry no function (interface specification, Scan). Their paths are
+# judged in shift alone. The flow leaves both test pins free, but each holds
+# one value in every mode, so it keeps their hold checks, which the shift
+# paths need, and drops their setup at the functional clock.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+} elseif {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
+}

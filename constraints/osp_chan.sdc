@@ -10,7 +10,7 @@ if {[info exists ::env(OSP_MODE)]} {
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1250
+  set clk_period 1111
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
@@ -65,3 +65,17 @@ set_input_delay {*}$outside -max 500 [get_ports ch_* -filter "direction == input
 set_input_delay {*}$outside -min 0 [get_ports ch_* -filter "direction == input"]
 set_output_delay {*}$outside -max 500 [get_ports ch_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports ch_* -filter "direction == output"]
+
+# Scan pins outside shift
+# In func scan_en is held at 0, so no flop captures a scan input and the scan
+# outputs carry no function (interface specification, Scan). Their paths are
+# judged in shift alone. The flow leaves both test pins free, but each holds
+# one value in every mode, so it keeps their hold checks, which the shift
+# paths need, and drops their setup at the functional clock.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+} elseif {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
+}
