@@ -22,7 +22,8 @@ OPENROAD ?= openroad
   test-load-pending-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
-    picture-$(level) placed-picture-$(level) spares-$(level) check-$(level))
+    picture-$(level) placed-picture-$(level) spares-$(level) check-$(level) \
+    classes-$(level) leakage-$(level))
 
 all: final-moshi_osp final-osp_chan check-osp_chan check-moshi_osp
 
@@ -46,6 +47,8 @@ help:
 	@echo "placed-picture-LEVEL    layout picture of the placed level"
 	@echo "spares-LEVEL            picture of the final level with its spare groups marked"
 	@echo "check-LEVEL             floorplan and scan targets of the placed level"
+	@echo "classes-LEVEL           worst setup path of each timing class against its margin, placed"
+	@echo "leakage-LEVEL           leakage of the final level's own cells at TT and SS, by Vt"
 	@echo "ci-flow                 partition through global placement, with its checks"
 	@echo "test-floorplan-spares   the floorplan check refusing the partition without one spare group"
 	@echo "test-scan-shift-spares  the scan shift bench refusing a chain that takes a spare flop"
@@ -179,6 +182,21 @@ placed-picture-$(1): $(BUILD)/$(1)/7_detail_place.def $(LEVEL_INPUTS_$(1))
 
 check-$(1): $(BUILD)/$(1)/7_detail_place.def $(BUILD)/$(1)/6_scan_stitch.chains $(LEVEL_INPUTS_$(1))
 	LEVEL=$(1) STAGE=7_detail_place $$(OPENROAD) -exit -no_init scripts/floorplan_check.tcl
+
+# worst setup path of each timing class against its margin, at placement
+classes-$(1): $(BUILD)/$(1)/7_detail_place.odb flow/timing_classes.tcl
+	LEVEL=$(1) STAGE=7_detail_place OSP_MODE=func OUT=$(BUILD)/$(1)/7_detail_place.classes $$(LAYOUT_RUN) flow/timing_classes.tcl \
+	  > $(BUILD)/$(1)/7_detail_place_classes.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/7_detail_place_classes.log; exit 1; }
+	@cat $(BUILD)/$(1)/7_detail_place.classes
+
+# leakage of the final level's own cells at TT and SS, by threshold voltage
+leakage-$(1): $(BUILD)/$(1)/final.odb flow/leakage.tcl
+	@for corner in tt ss; do \
+	  LEVEL=$(1) CORNER=$$$$corner OUT=$(BUILD)/$(1)/leakage_$$$$corner.txt $$(LAYOUT_RUN) flow/leakage.tcl \
+	    > $(BUILD)/$(1)/leakage_$$$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/leakage_$$$$corner.log; exit 1; }; \
+	  cat $(BUILD)/$(1)/leakage_$$$$corner.txt; \
+	done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
