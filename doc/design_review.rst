@@ -6,9 +6,11 @@ requirements and the plan. They tried to break it by working concrete cases
 through it step by step and by recomputing its budgets, and they reported
 only faults that they could show with a failing case. Rows DR-1 to DR-11 come
 from the first plan and rows DR-12 to DR-16 from the review of the corrected
-plan. Each fix is part of the Moshi-OSP plan and, where it can be seen at the
-ports, of the Moshi-OSP interface. A row is closed only when the test or run
-that covers it exists and passes.
+plan. The later rows come from the protocol models and from the reviews of
+each release's work, as the paragraphs below the table say. Each fix is
+part of the Moshi-OSP plan and, where it can be seen at the ports, of the
+Moshi-OSP interface. A row is closed only when the test or run that covers
+it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +467,102 @@ that covers it exists and passes.
      - The interface states at most 9 ``clk`` cycles.
      - interface, Configuration and status registers
      - closed
+   * - DR-41
+     - Release 2.0 work order: the locked testbench checks the load bound
+       (32 ``pclk`` + 24 ``clk`` cycles), the window after the fall of
+       ``rst_n``, the clear bound (13 ``pclk`` + 11 ``clk``), the
+       configuration bound and the model's staged and first-accept cycles.
+       A register added between a load and the status snapshot to fix a
+       ``u_status`` path moves the clear bound to 13 + 12, and a read in
+       the extra cycle fails the bench's limit of 142.2 ns.
+     - high
+     - Those figures are frozen for release 2.0. A timing fix that would
+       move one is not made. No path needed one in P3, P4, S53 or S54.
+     - every bench run
+     - open
+   * - DR-42
+     - Release 2.0 work order: the scan pins keep their delays in
+       ``func``, and a scan flop's scan input stays timed with ``scan_en``
+       at 0. Release 1.3's slack less the 138.9 ps of the shorter period leaves
+       ``scan_in[14]`` into partition 3 at +2.4 ps against its 20 ps
+       margin and partition 0's ``scan_out[2]`` at +41.5 ps against 85 ps,
+       about -42 ps in flat timing. The flow's own mode times ``scan_en``
+       and ``test_mode`` the same way.
+     - medium
+     - Scan pins are judged in ``shift``. In ``func`` both levels
+       false-path every path from ``scan_in`` and to ``scan_out``, with
+       the reason written beside the exception. The flow's mode, which
+       leaves the test pins free, drops only the setup of paths from
+       ``scan_en``, ``test_mode`` and ``scan_in`` and to ``scan_out``, and
+       keeps their hold. Without it the first routed top read -151 ps on
+       ``test_mode`` into the ``pclk`` load pending flags.
+     - ``func`` timing of both levels (S53, S54); flat timing
+     - open
+   * - DR-43
+     - Release 2.0 work order: with the port budgets kept in picoseconds,
+       release 1.3's slack less 138.9 ps gives ``u_req_pins`` an input and
+       an output slack that sum to -37.4 ps against 105 ps of margins, and
+       ``u_release_pins`` is 38 ps short. Clock skew only moves slack
+       between the two paths of one pin register.
+     - medium
+     - The trial's class table reads each class after its margin, and the
+       sum of each pin register's input and output slack against both
+       margins together. P4's lowest sum is 256.8 ps at ``u_req_pins``,
+       so the expected fixes (pin registers over their pins, a registered
+       ``din_req_ready``, a shorter ``u_gather`` path) were not made. S54
+       reads the worst output at +110.9 ps (margin 85 ps) and no path
+       under +56.5 ps.
+     - class table of P4; the top's slack in S54
+     - closed
+   * - DR-44
+     - Release 2.0 work order: the release asked for no open row in
+       ``signoff/pending``, while its fallback let a missed target stay
+       there as a row, which gives SIGNOFF OPEN.
+     - medium
+     - Release 2.0 is cut only at SIGNOFF PASS at both levels. Otherwise,
+       after three different attempts at a target, it is cut from the best
+       routed database with the row listed, and the README states that the
+       level is not signed off.
+     - the README's status; the release run
+     - open
+   * - DR-45
+     - Release 2.0 work order: sign-off bars synthesis at 1.5 times the
+       ``cells`` setting, so 46,000 and 28,000 allow 69,000 and 42,000
+       cells.
+     - low
+     - No change. The setting stays at twice each level's estimate, as in
+       the 800 MHz grade, and the comment in the limits says how it is
+       read.
+     - size check
+     - open
+   * - DR-46
+     - Release 2.0: release 1.3's load pending flag and revision were a
+       metal ECO on release 1.2's spare cells, and a new base built from
+       the 1.2 RTL would drop them. The ECO kept the four ``clk`` flags out
+       of the scan chains (80 stuck-at faults tested only through the
+       function).
+     - medium
+     - The flags, the turns of the two handshakes and the revision are in
+       the top's RTL, with release 1.3's function and cycle figures. The
+       four ``clk`` flags are ordinary registers in the top's ``clk``
+       chains, so every register of both levels is in a chain.
+     - bench run ``load_pending``; the fault copies of the load pending
+       check; scan shift check
+     - open
+   * - DR-47
+     - Release 2.0: ``clk`` at 1.111 ns leaves 1,073 ps after uncertainty,
+       and the outside delays stay in picoseconds, so the budgets of the
+       800 MHz grade no longer hold. Every top budget is 139 ps shorter
+       (``desc_`` 393 ps, ``din_`` and ``rel_`` 448 ps, ``chN_`` 633 ps),
+       and inside the partition 573 ps remain on ``ch_`` and 473 ps on the
+       north edge.
+     - high
+     - The plan's budgets are restated at 1.111 ns, the margins kept with
+       their reasons, and trial placements of both levels read every class
+       against its margin before the layout. Every class met its margin,
+       so no RTL change was made for timing.
+     - P3, P4, S53, S54; the whole sign-off runs of both levels
+     - open
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
@@ -500,11 +598,22 @@ at most 10 ``pclk`` plus 15 ``clk`` cycles after a write (stated 32 plus
 24), and the flag falls within 12 ``pclk`` plus 11 ``clk`` cycles of the
 last load (stated 13 plus 11).
 
-Recomputed in the first review and found sound: the top port budgets (532,
-587 and 772 ps), the retention path of five cycles with a worst stage of
-about 460 ps at the slow corner, the pairing loop at an estimated 0.7 ns,
-the 167 data-in nets in a 10 um channel, the pin count of the south edge,
-and the IR split of 1.0% and 2.0%.
+Rows DR-41 to DR-45 come from the review of the work order of release 2.0,
+the 900 MHz speed grade, by a reviewer who had not written it and who had
+the requirements, the plan, the order, the new limits and the locked
+testbench, with release 1.3's sign-off timing less the 138.9 ps of the
+shorter period. Four of them are faults that the work could fall into.
+DR-45 concerns a locked setting and is answered without a change. The same
+review recomputed and found sound the reset window at 1.111 ns, the
+longest crossing path against its bound of one ``clk`` period, the SRAM
+power scaled to 900 MHz, the IR split and both levels' slack at 1.111 ns.
+Rows DR-46 and DR-47 record the change itself.
+
+Recomputed in the first review and found sound: the top port budgets at
+800 MHz (532, 587 and 772 ps), the retention path of five cycles with a
+worst stage of about 460 ps at the slow corner, the pairing loop at an
+estimated 0.7 ns, the 167 data-in nets in a 10 um channel, the pin count of
+the south edge, and the IR split of 1.0% and 2.0%.
 
 Tests and runs
 --------------
@@ -520,7 +629,10 @@ outcome of DR-19. Release 1.1 added ``config_resets`` and corrected the
 patch of its ECO. Release 1.2 holds them in the sources, adds
 ``config_window``, and loads the configuration in the partition's bench
 after each reset. The run ``planes`` answers a survivor of the partition's
-mutant draw.
+mutant draw. Release 1.3 added ``load_pending`` and a load pending check in
+every run, in the patch of its ECO, and release 2.0 holds them in the
+sources with the bench locked. Rows DR-41 to DR-47 stay open until their
+runs on release 2.0 exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +719,16 @@ mutant draw.
        descriptors are offered before the first load after power-on, so it
        fails if they are taken out of queue order.
      - DR-18, DR-19, DR-29
+   * - ``load_pending``
+     - With traffic on the other channels: the write-then-revert case on
+       channel 3; on every channel in turn, a QLC wordline held at its
+       third program-setup for 20 us while ``CHn_CFG`` is written 0x0,
+       with ``CHn_STATUS`` read until bit 27 falls and no wordline started
+       after that read until 0x3 is written again; ``rst_n`` alone with
+       reads during the reset, and ``presetn`` alone with ``CHn_STATUS``
+       as the first access. The load pending check of every run judges
+       each read at the ports against the stated bounds.
+     - DR-31, DR-34, DR-38, DR-46
    * - ``planes``
      - On all four channels at once, one TLC wordline on each of the 16
        die-planes, each the only and last wordline of its block, in a

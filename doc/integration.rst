@@ -8,9 +8,9 @@ contains four copies of the channel partition ``osp_chan`` (``u_chan0`` to
 its channel pins. A strip along the north edge holds the top's own logic and
 two SRAMs: the descriptor gather at the west end, the data-in distribution
 and the APB slave in the middle, and the retention scoreboard at the east
-end. The block is built on ASAP7 with RVT and LVT cells only, for 800 MHz at
-SS (0.63 V, 100 C). What the ports do is specified in Moshi-OSP interface,
-which we call the interface specification below.
+end. The block is built on ASAP7 with RVT and LVT cells only, for 900 MHz at
+SS (0.63 V, 100 C) in release 2.0. What the ports do is specified in
+Moshi-OSP interface, which we call the interface specification below.
 
 Outline and layers
 ------------------
@@ -96,10 +96,12 @@ stacked grids add. We therefore share the 3% out inside the block: 2.0% for
 the top grid from the M9 pins down to the partition pins and the top's
 cells, and 1.0% for the partition grid below its M6 pins. The block's 3%
 begins at its M9 pins. The drop of the SoC grid down to those pins is not
-part of it and stays the SoC's share. The measured drops are listed
-with their runs under Figures, and both levels are well inside their parts.
+part of it and stays the SoC's share. The drops measured for release 1.3
+are listed with their runs under Figures, and both levels were well inside
+their parts. Release 2.0's will come from its sign-off runs.
 
-The SRAMs are taken at 1.5 mW for each 256x64 and 1.0 mW for each 128x64.
+The SRAMs are taken at 1.69 mW for each 256x64 and 1.13 mW for each
+128x64, the specification's 1.5 and 1.0 mW at 800 MHz scaled to 900 MHz.
 
 Clocks
 ------
@@ -107,17 +109,18 @@ Clocks
 =========  ==============  =============  ==========================================
 clock      functional      scan shift     domain
 =========  ==============  =============  ==========================================
-``clk``    800 MHz         100 MHz        everything except the APB slave
+``clk``    900 MHz         100 MHz        everything except the APB slave
 ``pclk``   100 MHz         100 MHz        APB slave and configuration registers
 =========  ==============  =============  ==========================================
 
 The two clocks are asynchronous, and the SoC need not relate them. Every
 crossing goes through a two-stage synchronizer or a synchronized request
-and acknowledge, and is bounded by a ``set_max_delay`` of 1.25 ns with no
-hold check. Both clocks carry 38 ps of setup and 8 ps of hold uncertainty,
-and cell and net delays carry 5% OCV. The ``clk`` period comes from the
-NAND bus (3,200 MT/s at four bytes a cycle), and a slower ``clk`` loses
-channel bandwidth.
+and acknowledge, and is bounded by a ``set_max_delay`` of one ``clk``
+period (1.111 ns) with no hold check. Both clocks carry 38 ps of setup and
+8 ps of hold uncertainty, and cell and net delays carry 5% OCV. The ``clk``
+period comes from the NAND bus (3,600 MT/s at four bytes a cycle), and a
+slower ``clk`` loses channel bandwidth. The constraints take 1.111 ns, the
+period of 900 MHz cut to the picosecond.
 
 The Liberty model of the block is written from the routed block with its
 clock trees propagated, one corner per session, in the same way as the
@@ -126,7 +129,7 @@ partition's model that the top was timed with. The insertion delay of
 its minimum and maximum clock tree path. The SoC must take the clock
 latency from the model of the corner that it times, and balance its
 clock at the flops that talk to the block against it. The mean arrival
-that sign-off measured is under Figures, only as a guide.
+that sign-off measured is given under Release 2.0, only as a guide.
 
 The port budgets count from the clock arrival at the block's registers,
 which the model hides. The boundary SDC of the hand-off therefore moves each
@@ -168,20 +171,24 @@ Port budgets
 ------------
 
 The budgets are external delays, counted from the mean clock arrival at the
-block's registers. A ``clk`` cycle leaves 1,212 ps after setup uncertainty,
+block's registers. A ``clk`` cycle leaves 1,073 ps after setup uncertainty,
 and the block takes what the outside does not.
 
 ===================================  ===========  =========  ===============
 ports                                direction    outside    block
 ===================================  ===========  =========  ===============
-``desc_``                            in and out   680 ps     532 ps
-``din_`` (data and requests)         in and out   625 ps     587 ps
-``rel_``                             in and out   625 ps     587 ps
-``chN_`` command and data            out          440 ps     772 ps
-``chN_`` ready and status            in           440 ps     772 ps
+``desc_``                            in and out   680 ps     393 ps
+``din_`` (data and requests)         in and out   625 ps     448 ps
+``rel_``                             in and out   625 ps     448 ps
+``chN_`` command and data            out          440 ps     633 ps
+``chN_`` ready and status            in           440 ps     633 ps
 ``apb_`` on ``pclk``                 in and out   4.0 ns     5,962 ps
 test pins, both resets (shift)       in and out   500 ps     9,462 ps
 ===================================  ===========  =========  ===============
+
+The scan pins are timed in scan shift only. In functional use ``scan_in``
+is ignored and ``scan_out`` carries no function, so the block's functional
+constraints leave both untimed.
 
 For an input, the SoC's part covers its flop's clock to output and its
 wire, so ``desc_data`` must arrive at the pin at most 680 ps after the
@@ -206,13 +213,15 @@ are the top's four ``clk`` chains, and bit 20 is its ``pclk`` chain. No
 chain mixes clocks or ends on the first stage of a synchronizer. The ASAP7
 scan flop has only an inverted output, so some chains invert, and the flow
 lists each chain's length and polarity in its scan report. The lengths are
-under Figures.
+given under Release 2.0.
 
-Both ``scan_en`` and ``test_mode`` must be 0 in functional use. For shift
+Both ``scan_en`` and ``test_mode`` must be 0 in functional use, and then
+``scan_in`` is ignored and ``scan_out`` carries no function. For shift
 both are 1 and both clocks run at 100 MHz. ``scan_en`` opens every clock
 gate through its test enable, and ``test_mode`` takes the reset
-synchronizers out of the reset path. We checked the shift of every chain
-in a simulation of the final netlist, with every other input unknown.
+synchronizers out of the reset path. The project's scan shift check
+simulates the shift of every chain in the final netlist, with every other
+input unknown.
 Capture with ``test_mode`` at 1 is not timed as a separate mode, and no
 test patterns are delivered.
 
@@ -281,8 +290,9 @@ estimates:
   cell delays, which leaves glitch power out. The SRAM power is only the
   figure assumed above. Power and IR drop are therefore estimates too.
 - The top is timed with the partitions as their Liberty models. A flat run
-  of both levels' netlists with sign-off parasitics (F3) passed in both
-  modes at SS, TT and FF.
+  of both levels' netlists with sign-off parasitics passed in both modes at
+  SS, TT and FF in every release up to 1.3 (F3 to F11). Release 2.0's flat
+  run has not been made yet.
 
 Release 1.2
 -----------
@@ -348,6 +358,71 @@ The timing models of the top are written again from the ECO's layout. Its
 new paths are on ``pclk`` and inside the top, so the port timing of release
 1.2 stands; the figures below are from the release 1.3 runs.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 900 MHz speed grade, for a controller whose NAND bus
+runs at 3,600 MT/s. It is a new base of both levels, rebuilt from the RTL
+by the flow on the same kit and library set (RVT and LVT, no SLVT). The
+outlines, pins, pin order, layers, supply pins and LEF footprints of both
+levels are those of release 1.3, and the partitions stand in the same
+places in R0, so the block fits an SoC floorplan made for release 1.3
+without change.
+
+``clk`` runs at 900 MHz, with a period of 1.111 ns in every constraint and
+view, and ``pclk`` stays at 100 MHz. The Liberty models of the partition
+and of the top are characterized from the 900 MHz layouts, with the clock
+trees of those layouts, so the models of releases 1.x must not be mixed
+with release 2.0's netlists. The SoC's clock for the block must be
+balanced against the latency of the new models.
+
+The external delays are those of the 800 MHz grade in picoseconds (680 ps
+on ``desc_``, 625 ps on ``din_`` and ``rel_``, 440 ps on ``chN_``, 4.0 ns
+on APB), so the SoC's side of every port is unchanged. The shorter period
+comes out of the block's share, which is 139 ps shorter on every ``clk``
+port (Port budgets). In functional use the scan pins are untimed (Scan).
+
+The function is release 1.3's. The load pending flag (``CHn_STATUS`` [27])
+and the revision (``CHn_STATUS`` [31:28]) are now in the RTL instead of a
+metal ECO, and the revision still reads 0x1, because firmware sees the same
+function. The speed grade is a rating of the clock, and no register shows
+it. Every cycle count at the ports is that of release 1.3, so times that
+follow from the ``clk`` period are a little shorter. For example, a load
+is in flight for at most 32 ``pclk`` plus 24 ``clk`` cycles, which is
+346.7 ns instead of 350 ns. Every register is now in a scan chain, the four
+``clk`` load pending flags included, so each of the top's four ``clk``
+chains is one flop longer than in release 1.3.
+
+Power and IR drop have not been measured for release 2.0 yet. Its
+sign-off runs will give them, and they will be listed here with their runs.
+Switching power rises with the clock, so release 1.3's figures under
+Figures are no bound for release 2.0. The SRAMs are assumed at 1.69 and
+1.13 mW (Power).
+
+The figures below come from the first routed build at 1.111 ns. S53 and
+S54 are sign-off runs of its partition and top that check timing alone,
+on the sign-off extraction, with the top timed by the partition's views.
+The whole sign-off runs, the flat timing and the hand-off views of release
+2.0 will follow.
+
+===========================================  =====================================  ========
+figure                                       value                                  run
+===========================================  =====================================  ========
+``clk`` setup slack at SS, partition         +81.9 ps                               S53
+hold slack, partition                        +38.0 ps SS, +10.8 ps FF               S53
+``clk`` setup slack at SS, top (by views)    +56.5 ps                               S54
+hold slack, top                              +27.7 ps SS, +11.6 ps FF               S54
+setup slack in scan shift                    +8,970.9 ps partition, +817.8 ps top   S53, S54
+mean ``clk`` arrival, partition registers    262 ps SS, 186 ps TT, 143 ps FF        S53
+mean ``clk`` arrival, top registers          485 ps SS, 352 ps TT, 275 ps FF        S54
+mean ``pclk`` arrival, top registers         188 ps SS, 133 ps TT, 102 ps FF        S54
+``clk`` skew                                 20.8 ps partition, 60.1 ps top         S53, S54
+scan chains of each partition                1,274, 1,274, 1,274 and 1,273 flops    scan report
+scan chains of the top                       833, 832, 833 and 832 (``clk``),       scan report
+                                             566 (``pclk``)
+decap, partition and top                     71.7 and 59.0 pF at TT (estimates)     final stage
+===========================================  =====================================  ========
+
 Hand-off
 --------
 
@@ -398,7 +473,7 @@ Known limits
   low stalls every channel's descriptors.
 - Paths that touch an SRAM rest on the estimate above. The margins that the
   top keeps for them are derived in the plan (Timing budgets), and the
-  current slack is under Figures.
+  current slack is given under Release 2.0.
 - The DRC deck ran on a sample of each die's windows. ASAP7 has no LVS
   deck, so LVS traced metal and vias to the cells' pins without extracting
   devices.
@@ -408,12 +483,13 @@ Known limits
 Figures
 -------
 
-These figures change with the layout, and each names the run that measured
-it. S51 and S52 are the whole sign-off runs of the partition and of the ECO
-top of release 1.3 in one ``make signoff`` of the release commit, and F11
-the flat timing of the same run. S45 and S46 are release 1.2's runs of the
-same partition and of the base of the top, whose clock tree the ECO left
-in place.
+These are the figures of release 1.3 at 800 MHz, for comparison. Release
+2.0's figures so far are in its own section above. They change with the
+layout, and each names the run that measured it. S51 and S52 are the whole
+sign-off runs of the partition and of the ECO top of release 1.3 in one
+``make signoff`` of the release commit, and F11 the flat timing of the same
+run. S45 and S46 are release 1.2's runs of the same partition and of the
+base of the top, whose clock tree the ECO left in place.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run

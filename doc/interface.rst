@@ -7,7 +7,7 @@ The block pairs the bit-pages of each TLC or QLC wordline, fetches their data
 from the buffer manager, programs the wordline with one one-shot program, and
 releases the buffers once the wordline is safe. This document gives what is
 seen at the ports and registers, at the level needed to write a testbench.
-The sizes below are those of ``rtl/osp_pkg.sv`` with ``SLOTS`` = 32.
+The sizes below are those of ``rtl/osp_pkg.sv`` with ``SLOTS`` = 40.
 
 Conventions
 -----------
@@ -119,7 +119,7 @@ edge.
      - in
      - 1, 1
      - 
-     - main clock, 800 MHz; reset, active low
+     - main clock, 900 MHz (1.111 ns); reset, active low
    * - ``pclk``, ``presetn``
      - in
      - 1, 1
@@ -137,6 +137,10 @@ edge.
      - scan chains (``shift`` mode only)
 
 Both ``scan_en`` and ``test_mode`` must be 0 in functional use.
+
+This is release 2.0, the 900 MHz speed grade. Releases 1.0 to 1.3 run
+``clk`` at 800 MHz. Every cycle count below is that of release 1.3, and a
+time in ns that follows from the ``clk`` period is given at 1.111 ns.
 
 Page descriptor
 ---------------
@@ -521,7 +525,8 @@ both resets were asserted), and after that until the channel is between
 wordlines. Where an earlier value of the same channel loads at that
 boundary, the newer one follows at most 9 ``clk`` cycles later. For example, a
 channel that stays between wordlines after ``CHn_CFG`` is written runs with
-the new value 32 ``pclk`` cycles plus 24 ``clk`` cycles later at the latest.
+the new value 32 ``pclk`` cycles plus 24 ``clk`` cycles later at the latest,
+which is 346.7 ns with ``pclk`` at 100 MHz.
 A write made while ``rst_n`` is held is loaded after the reset ends.
 
 The status registers are snapshots taken in the ``clk`` domain by the same
@@ -540,6 +545,9 @@ firmware writes the four ``CHn_CFG`` at once.
 in every read of ``CHn_STATUS``, also before the first snapshot. Releases
 1.0 to 1.2 read 0 there and have no load pending flag, so firmware reads
 the revision of ``CH0_STATUS`` once to know whether bit 27 has a meaning.
+The revision names the function, not the clock. Release 1.3 at 800 MHz
+and release 2.0 at 900 MHz both read 0x1, and no register shows the speed
+grade, which is a rating of the clock alone.
 
 Load pending
 ~~~~~~~~~~~~
@@ -565,7 +573,8 @@ partition takes it at a wordline boundary. A snapshot captured in the same
 handshakes take turns.
 
 After the last load of channel N lands, the flag reads 0 within 13
-``pclk`` cycles plus 11 ``clk`` cycles, while no other load request starts.
+``pclk`` cycles plus 11 ``clk`` cycles (142.2 ns), while no other load
+request starts.
 Each load request of any channel that starts meanwhile holds the next
 snapshot back and adds at most 10 ``pclk`` cycles plus 8 ``clk`` cycles.
 For example, firmware that writes ``CH1_CFG`` = 0x0 while channel 1 is in
@@ -614,9 +623,9 @@ again is the one that ``CHn_CFG`` holds.
 
 The ``pclk`` side learns of ``rst_n`` only through the reload request and
 its synchronizer. A read of ``CHn_STATUS`` that starts 5 ``clk`` cycles
-plus 4 ``pclk`` cycles after the fall of ``rst_n``, or later, returns load
-pending = 1 until the reload of every channel has landed. A read that
-starts earlier is outside that rule: it returns the flag as the earlier
+plus 4 ``pclk`` cycles (45.6 ns) after the fall of ``rst_n``, or later,
+returns load pending = 1 until the reload of every channel has landed. A
+read that starts earlier is outside that rule: it returns the flag as the earlier
 loads left it, which can be 0 while the reset has already disabled the
 channel.
 
@@ -666,6 +675,11 @@ Hazards and their outcome
 
 Scan
 ----
+
+In functional use (``scan_en`` = 0, ``test_mode`` = 0) ``scan_in`` is
+ignored and ``scan_out`` carries no function, so neither is timed at the
+functional clock. A system may tie ``scan_in`` to any level and leave
+``scan_out`` open.
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk``
 at 100 MHz) the chains shift on the rising edge. ``scan_in[4N+3:4N]`` and

@@ -10,8 +10,9 @@ holds the buffers until the wordline is safe, which is when the next
 wordline of its block has programmed and a read-verify has passed, and only
 then releases them to the buffer manager. All four channels stream page data
 at the full NAND bus rate at the same time. The block is built on ASAP7 with
-RVT and LVT cells only and runs at 800 MHz at the slow corner (SS, 0.63 V,
-100 C).
+RVT and LVT cells only and runs at 900 MHz at the slow corner (SS, 0.63 V,
+100 C). This is release 2.0, the 900 MHz speed grade. Releases 1.0 to 1.3
+ran at 800 MHz and are built from their own commits.
 
 The ports, field layouts, registers and the rules that the FTL must keep
 are specified in Moshi-OSP interface. Figures marked as estimates below are
@@ -163,9 +164,10 @@ request of ``rst_n`` is seen, and only a snapshot copy clears it. A copy
 may clear it only if its snapshot started after the acknowledge of the
 request that carried the load, so the two handshakes take turns: a request
 starts only while no snapshot is in flight, and no snapshot starts while a
-load waits or its request is in flight (DR-34, DR-38, DR-39). The release
-made the change in metal on release 1.2's spare cells, and the plan's
-figures for the top's logic stand (``runs/r13_release_1_3.rst``).
+load waits or its request is in flight (DR-34, DR-38, DR-39). Release 1.3
+made the change in metal on release 1.2's spare cells
+(``runs/r13_release_1_3.rst``). Release 2.0 has it in the top's RTL, and
+its four ``clk`` flags are ordinary registers in the scan chains (DR-46).
 
 Limits and special cases
 ------------------------
@@ -460,7 +462,7 @@ Clocks, modes and resets
      - period in ``shift``
      - domain
    * - ``clk``
-     - 1.25 ns
+     - 1.111 ns
      - 10 ns
      - everything except the APB slave and its registers
    * - ``pclk``
@@ -468,19 +470,20 @@ Clocks, modes and resets
      - 10 ns
      - APB slave and configuration registers, top only
 
-The 1.25 ns period comes from the NAND bus. A 3,200 MT/s byte-wide bus moves
-3.2 GB/s, which is four bytes in each 800 MHz cycle. The two clocks are
-asynchronous. Both carry 38 ps of setup and 8 ps of hold uncertainty, and
-cell and net delays carry 5% OCV. In ``shift`` mode ``scan_en`` and
+The period comes from the NAND bus. A 3,600 MT/s byte-wide bus moves
+3.6 GB/s, which is four bytes in each 900 MHz cycle, and the constraints
+take 1.111 ns, the period of 900 MHz cut to the picosecond. The two clocks
+are asynchronous. Both carry 38 ps of setup and 8 ps of hold uncertainty,
+and cell and net delays carry 5% OCV. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz.
 
 Crossings between ``pclk`` and ``clk`` go through two-stage synchronizers
 behind a wrapper (``osp_sync2``) and are bounded by a ``set_max_delay`` of
-1.25 ns. Each reset pin enters the top through a synchronizer of its own
-domain (``osp_reset_sync``), and every register has a synchronous reset,
-because the ASAP7 scan flops have no asynchronous pin. In ``shift``,
-``test_mode`` takes the synchronizers out of the reset path so that the
-tester drives reset directly. Clock gates are instances of the wrapper
+one ``clk`` period, 1.111 ns. Each reset pin enters the top through a
+synchronizer of its own domain (``osp_reset_sync``), and every register has
+a synchronous reset, because the ASAP7 scan flops have no asynchronous pin.
+In ``shift``, ``test_mode`` takes the synchronizers out of the reset path
+so that the tester drives reset directly. Clock gates are instances of the wrapper
 ``osp_clock_gate``, which synthesis maps to the ICG cell of the kit, with
 ``scan_en`` on its test enable.
 
@@ -493,9 +496,12 @@ registers in the channels. No path runs from an input to an output without
 a register, and valid/ready inputs go through a skid register so that
 ``ready`` comes from a flop.
 
-A ``clk`` cycle leaves 1,250 - 38 = 1,212 ps after setup uncertainty, and
-5% OCV on the path then takes about 60 ps of that. The top port budgets
-follow from the external delays set for the block.
+A ``clk`` cycle leaves 1,111 - 38 = 1,073 ps after setup uncertainty, and
+5% OCV on the path then takes about 54 ps of that. The external delays at
+the top are those of the 800 MHz grade in picoseconds, because the
+neighbouring blocks, their wires and the process are the same. The 139 ps
+of the shorter period therefore come out of the block's own share, and
+every top budget below is 139 ps shorter than in the 800 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -505,19 +511,19 @@ follow from the external delays set for the block.
      - budget
    * - ``desc_`` pin to or from its register
      - 680 ps
-     - 1,212 - 680 = 532 ps
+     - 1,073 - 680 = 393 ps
    * - ``din_`` and ``rel_`` pins to or from their registers
      - 625 ps
-     - 1,212 - 625 = 587 ps
+     - 1,073 - 625 = 448 ps
    * - ``chN_`` pin to or from the pin register in the partition
      - 440 ps
-     - 1,212 - 440 = 772 ps, of which top wire and buffer take about 60 ps
+     - 1,073 - 440 = 633 ps, of which top wire and buffer take about 60 ps
    * - partition ``ch_`` ports
      - 500 ps
-     - 1,212 - 500 = 712 ps inside the partition
+     - 1,073 - 500 = 573 ps inside the partition
    * - partition north ports
      - 600 ps
-     - 1,212 - 600 = 612 ps inside the partition
+     - 1,073 - 600 = 473 ps inside the partition
    * - APB pins to or from their registers (``pclk``)
      - 4.0 ns
      - 10,000 - 38 - 4,000 = 5,962 ps
@@ -529,17 +535,20 @@ follow from the external delays set for the block.
      -
      - one cycle, about 0.7 ns at SS (estimate)
 
-The partition port budgets are our split of the top's. On the south edge the
-partition is told 500 ps, the top's 440 ps plus about 60 ps for the drop
-across the 10 um south channel and the pin buffer. On the north edge both
-sides get about half the cycle, 600 ps outside and 612 ps inside. Each
-budget leaves room on both sides because every port is registered at the
-partition edge, so a path across the boundary is one register-to-register
-path:
+The partition port budgets are our split of the top's, and they keep the
+800 MHz grade's 500 and 600 ps, so the whole cut lands inside the
+partition. On the south edge the partition is told 500 ps, the top's
+440 ps plus about 60 ps for the drop across the 10 um south channel and the
+pin buffer. On the north edge the top keeps 600 ps, because its side of
+the boundary holds the long strip wires, and the partition gets the other
+473 ps. Each budget leaves room on both sides because every port is
+registered at the partition edge, so a path across the boundary is one
+register-to-register path:
 
 - Inside the partition such a path is a clock-to-output and a buffer, about
-  110 ps at SS (estimate), against 612 ps on the north edge and 712 ps on
-  the south.
+  110 ps at SS (estimate), against 473 ps on the north edge and 573 ps on
+  the south. The trial placement P3 read the partition's input and output
+  paths at +229.3 and +251.2 ps.
 - Outside, the longest north path runs from the edge of partition 0 along
   the strip to the scoreboard at the east end, about 330 um. Buffered on M4
   and M6 it takes about 350 ps (estimate), against 600 ps. The worst stage
@@ -547,10 +556,24 @@ path:
 - On the south edge the top only has the 10 um drop and the pin buffer, well
   inside its 60 ps.
 
-With the SRAM margins, a read leaves about 970 ps for the logic after it,
-and a write about 1,150 ps for the logic before it. The pairing loop is the
-critical path of the partition without SLVT. At about 0.7 ns plus 5% OCV
-and setup it leaves about 400 ps (estimate).
+With the derated SRAM views, a read leaves about 830 ps for the logic after
+it (1,073 - 240) and a write about 1,020 ps for the logic before it
+(1,073 - 55). In P3 and in the top's trial P4 the worst read path had
++474.2 ps and the worst write path +97.6 ps, against margins of 85 and
+20 ps.
+
+The pairing loop is the critical path of the partition without SLVT. At
+about 0.7 ns plus 5% OCV and setup it would leave about 260 ps (estimate).
+P3 read the pairing paths at +116.0 ps, about 150 ps less than the estimate
+gives, which is still inside the cycle with no RTL change. In the first
+routed partition the worst path lies elsewhere (``u_entries.state``,
++81.9 ps in S53).
+
+Every cycle count that the interface states stays as in release 1.3, and
+the testbench checks them (DR-41). A timing fix that would add a register
+on a path that one of them counts, for example between a configuration
+load and the status snapshot, is therefore not made. At the figures above
+no path needed one.
 
 Margins for estimated timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,7 +589,9 @@ times slower at SS than at TT. A DFFHQNx1 goes from 64.7 to 95.8 ps clock
 to output and a BUFx4 from 41.1 to 59.4 ps, both at 20 ps input slew. An
 SRAM that slows down the same way takes 323 ps and needs 74 ps of setup at
 SS (estimate). A path launched by an SRAM can therefore be 83 ps slower
-than its report, and a path captured at an SRAM 19 ps.
+than its report, and a path captured at an SRAM 19 ps. These margins follow
+the corner scaling of the view, not the period, so they are the same at
+1.111 ns as at 1.25 ns.
 
 Between two top registers the views and flat timing agree within 1 ps
 (F2). Across the partition boundary and at the ports they do not, because
@@ -577,7 +602,10 @@ the output budgets start from a register clocked at 411 ps flat, against
 than the views in F1 and F2, the ``din_valid`` input 19 ps better, and the
 partition outputs into the scoreboard 9.5 ps better. The sign of the
 smaller differences follows the top's clock tree, so we keep their size in
-both directions.
+both directions. F1 and F2 ran at 800 MHz, but the differences come from
+where each run takes its clock reference, not from the period, so we keep
+the same margins at 900 MHz. The flat run of release 2.0 will check them
+again.
 
 .. list-table:: Setup margin at SS, read against the partition's views
    :header-rows: 1
@@ -605,6 +633,19 @@ Where a path fits two rows, the margins add. A path that touches an SRAM
 thus needs 85 ps of slack when it starts at the SRAM and 20 ps when it
 ends there. Any other path needs 20 ps, or 85 ps at an output port, unless
 both its ends are top registers.
+
+A pin register of the top (``u_desc_port``, ``u_din_dist``,
+``u_req_pins``, ``u_release_pins``) has an input path from its pin and an
+output path to its pin, both counted from the clock arrival at that
+register. A later clock gives the input path what it takes from the output
+path, so clock skew cannot fix a pair whose two slacks are short together.
+We therefore also read the sum of each pair's worst input and output slack
+against the sum of its margins, 20 + 85 = 105 ps, and the flow's table of
+timing classes lists it. In the top's trial P4 the lowest sum was
+``u_req_pins`` with 256.8 ps (+141.7 ps in, +115.1 ps out), and every class
+met its margin, so the expected fixes (pin registers over their pins, a
+registered ``din_req_ready``, a shorter path in ``u_gather``) were not
+made.
 
 Hold showed the same worst figures flat as with the views in F1 and F2, at
 FF. Hold inside a block can still read 4 to 6 ps worse flat than alone, so
@@ -645,13 +686,25 @@ The latency is counted from the cycle in which a verify status is valid at a
 
 The spare cycle covers a longer return wire if the layout needs one.
 
+At 1.111 ns the five cycles take 5.6 ns, against 6.7 ns for the limit.
+Each cycle is one register-to-register path, so each stage must fit in
+1,073 ps less OCV. The status and the event enter and leave the partition
+within its port budgets above. The longest wire is the strip crossing of
+cycle 2, about 460 ps (estimate). The longest logic is in the scoreboard.
+P4 read the worst of its paths at +116.8 ps, and the flow's final report
+of the first routed top at 1.111 ns has its worst path there, +42.3 ps
+from ``u_scoreboard.g_flags`` to ``u_scoreboard.engine_page``. S54, which
+reads the same layout with the sign-off extraction, has no path under
++56.5 ps.
+
 Throughput
 ----------
 
 A 16 KiB page is 16,384 bytes, which at four bytes a cycle is 4,096 cycles
-on ``ch_dat``, the same rate as the NAND bus. There is no spare rate on the
-channel, so an idle ``ch_dat`` cycle inside a wordline is lost for good. The
-sustained workload holds the block to 4,096 cycles a page.
+on ``ch_dat``, the same rate as the 3,600 MT/s NAND bus. At 1.111 ns that is
+4.55 us a page. There is no spare rate on the channel, so an idle
+``ch_dat`` cycle inside a wordline is lost for good. The sustained workload
+holds the block to 4,096 cycles a page.
 
 ``din_`` carries 16 bytes a cycle, which is four channels at four bytes
 each. With all four channels streaming, ``din_`` must take a beat in nearly
@@ -763,8 +816,8 @@ north edge.
 The descriptor pin register is held in the south channel over the
 ``desc_`` pins, in a region that placement builds from the pins' span. Left
 free, the placer put it in the strip beside the gather, 140 um from its
-pins, and the wire north then sat inside the 532 ps input budget instead of
-in the register stage that follows.
+pins, and the wire north then sat inside the input budget (532 ps at
+800 MHz, 393 ps now) instead of in the register stage that follows.
 
 The top is about 79,980 um2. The four partitions take 50,570 um2, and the
 top's own cells (about 2,070 um2, estimate) and SRAMs (1,060 um2) fill
@@ -780,10 +833,13 @@ and it is fed over its M9 pins. A cell inside a partition sees the drop of
 the top grid down to the partition pins plus the drop of the partition grid
 from there, since the two add. We therefore split the 3% static limit into
 2.0% for the top, which carries the current of the whole block, and 1.0%
-inside the partition, whose grid is short. The SRAMs are taken at
-1.5 mW for each 256x64 and 1.0 mW for each 128x64, which is 7.0 mW of macro
-power in each partition and 30.5 mW in the block. The logic power comes from
-the activity of the sustained workload run.
+inside the partition, whose grid is short. The specification gives the
+SRAMs 1.5 mW for each 256x64 and 1.0 mW for each 128x64 at 800 MHz. Their
+power is the energy of their accesses, which scales with the clock, so at
+900 MHz we take 1.69 and 1.13 mW. That is 7.89 mW of macro power in each
+partition and 34.4 mW in the block. The logic power comes from the
+activity of the sustained workload run, and release 2.0's figures will come
+from its sign-off runs.
 
 Decoupling capacitance
 ----------------------
@@ -797,9 +853,9 @@ in the final stage after routing and before the fill. The figures below are
 estimates, because no dynamic drop analysis is run.
 
 We size for one edge and not for a whole cycle. A partition cycle draws
-39.2 pC at 21.9 mW, which would take 1.1 nF at 5% droop, about fifteen times
-what the partition's free rows can hold. That charge, however, is spread
-over the cycle and mostly arrives through the grid. The first droop at the
+39.2 pC (21.9 mW at 800 MHz in S36), which would take 1.1 nF at 5% droop,
+about fifteen times what the partition's free rows can hold. That charge,
+however, is spread over the cycle and mostly arrives through the grid. The first droop at the
 resonance of the package with the die's capacitance is a matter of the
 package and the SoC's decoupling, and is not analysed here.
 
@@ -808,8 +864,15 @@ Charge of a clock edge
 
 The power by group comes from the sign-off runs of release 1.1 (S36 for the
 partition, S37 for the top) at TT, 0.70 V, with the sustained workload's
-activity. A group's charge per cycle is its power times the 1.25 ns period
-divided by 0.70 V.
+activity, at 800 MHz. A group's charge per cycle is its power times the
+1.25 ns period of those runs divided by 0.70 V.
+
+The charge of a cycle does not depend on the period. At 900 MHz the
+workload switches the same nets in each cycle, so every group draws the
+charges of the table below, while its power and average current rise by
+1,250 / 1,111, about 12.5%. We therefore keep the charges and leave the
+powers as S36 and S37 measured them. Release 2.0's power will come from
+its own sign-off runs.
 
 .. list-table:: Charge per cycle by power group (TT, 0.70 V)
    :header-rows: 1
@@ -848,13 +911,15 @@ divided by 0.70 V.
 The clock network and the registers switch at the edge. We put all their
 charge on the rising edge, which overstates it, since the tree also draws
 at the falling edge. Their current flows from the root's edge until the last
-register has launched, which is the tree's latency at TT (about 200 ps, between
-the final report's 235 to 305 ps at SS and 128 to 168 ps at FF) plus about
-45 ps from clock to output. We take this window as 250 ps, a fifth of the
-cycle. During it the grid brings a fifth of the two groups' average charge,
-so on-die capacitance must give the other four fifths. The logic switches
-after its registers have launched, spread over the rest of the cycle, and
-is taken at its average.
+register has launched, which is the tree's latency at TT (about 200 ps,
+between the 230 to 305 ps at SS and 126 to 166 ps at FF in the final report
+of the first 900 MHz partition) plus about 45 ps from clock to output. We
+take this window as 250 ps. What changes with the clock is the share of the
+cycle that the window takes. The grid brings the average current, so during
+the window it brings 250 / 1,111 = 22.5% of the two groups' charge of a
+cycle, where it brought a fifth at 1.25 ns, and on-die capacitance must
+give the other 77.5%. The logic switches after its registers have
+launched, spread over the rest of the cycle, and is taken at its average.
 
 The macro row is left out of the edge. In the top it is mostly the four
 partitions, which carry their own decap. The SRAMs' abstract views give no
@@ -878,14 +943,15 @@ A gate that does not switch at the edge holds its output at a rail through
 a conducting transistor, so the capacitance of that net to the other rail
 acts as decap. Counted from the routed partition, the nets carry 86.7 pF
 (52.3 pF of input pins from the TT Liberty and 34.4 pF of wire in S36). The
-switching power of 1.295 mW toggles 6.6 pF a cycle (2 P / V\ :sup:`2` f), so
-80.1 pF stays idle at an edge. We count half of it, because the part of a
-net's capacitance that lies to the rail that drives it bridges nothing. The
+switching power of 1.295 mW at 800 MHz toggles 6.6 pF a cycle
+(2 P / V\ :sup:`2` f), the same in every cycle at 900 MHz, so 80.1 pF stays
+idle at an edge. We count half of it, because the part of a net's
+capacitance that lies to the rail that drives it bridges nothing. The
 top's own nets carry 94.7 pF (41.3 pF of pins and 53.4 pF of wire in S37),
 of which 10.6 pF toggles a cycle. Diffusion and gate capacitance inside the
 cells is not counted.
 
-.. list-table:: Decap need at 35 mV droop (estimate)
+.. list-table:: Decap need at 35 mV droop and 1.111 ns (estimate)
    :header-rows: 1
 
    * - figure
@@ -895,20 +961,24 @@ cells is not counted.
      - 5.23 pC
      - 4.44 pC
    * - of which the grid brings in 250 ps
-     - 1.05 pC
-     - 0.89 pC
+     - 1.18 pC
+     - 1.00 pC
    * - charge from on-die capacitance
-     - 4.18 pC
-     - 3.55 pC
+     - 4.05 pC
+     - 3.44 pC
    * - capacitance at 35 mV
-     - 119.5 pF
-     - 101.4 pF
+     - 115.8 pF
+     - 98.3 pF
    * - idle logic (half of 80.1 and of 84.1 pF)
      - 40.0 pF
      - 42.1 pF
    * - decap need
-     - 80 pF
-     - 59 pF
+     - 76 pF
+     - 56 pF
+
+The need is a little smaller than the 80 and 59 pF of the 800 MHz grade,
+because the grid delivers more of the edge's charge at the higher average
+current. The flow keeps 80 and 59 pF as its need, which covers both grades.
 
 Decap cells
 ~~~~~~~~~~~
@@ -998,43 +1068,47 @@ signal pins, then the others in the order of the register count of their
 into the final report. The ECO stage takes the decap out with the fill and
 puts it back on the sites that remain.
 
-In the partition the free rows run out first. With its spare cells in
-place, its 4,788 um2 of free sites took 4,478 um2 of decap (the rest are
-runs shorter than a ``DECAPx1``), which is 71.2 pF at TT and 89% of the
-need. The spare cells took about 110 um2 of free sites, 2 points of the
-need. The top's free rows are far larger than its need, so it gets its
-59 pF and keeps the rest of its rows for fill and later changes.
+In the partition the free rows run out first. In the first routed build
+at 1.111 ns, with its spare cells in place, its 4,813 um2 of free sites
+took 4,507 um2 of decap (the rest are runs shorter than a ``DECAPx1``),
+which is 71.7 pF at TT, 90% of the flow's 80 pF and 95% of the 76 pF that
+900 MHz needs. The spare cells take about 110 um2 of free sites, 2 points
+of the need. The top's free rows are far larger than its need, so it gets
+its 59 pF and keeps the rest of its rows for fill and later changes.
+Release 1.2 placed 71.2 and 59.0 pF in the same outlines.
 
 The decap leakage is not in sign-off's power, which has no view of these
-cells, so the report gives it per level from the table above.
+cells, so the report gives it per level from the table above. It is under
+a microwatt a level, against a leakage in sign-off of 650 and 269 uW at
+TT for the partition and the top in release 1.1 (S36, S37).
 
-.. list-table:: Decap placed by the final and ECO stages of release 1.2 (estimate)
+.. list-table:: Decap placed by the final stage of the first 900 MHz build (estimate)
    :header-rows: 1
 
    * - level
      - cells
      - area
      - at TT
-     - of the need
+     - of the flow's need
+     - of the need at 900 MHz
      - at SS
      - leakage at SS
-     - leakage in sign-off
    * - ``osp_chan``
-     - 21,766
-     - 4,478 um2 of 4,788
-     - 71.2 pF
-     - 89%
-     - 61.8 pF
+     - 21,826
+     - 4,507 um2 of 4,813
+     - 71.7 pF
+     - 90%
+     - 95%
+     - 62.2 pF
      - 0.26 uW
-     - 650 uW (S36, TT)
    * - ``moshi_osp``
-     - 17,635
-     - 3,703 um2 of 23,215
+     - 17,732
+     - 3,705 um2 of 23,071
      - 59.0 pF
      - 100%
+     - 105%
      - 51.2 pF
      - 0.22 uW
-     - 269 uW (S37, TT)
 
 The capacitance falls by 13% from TT to SS, and the budget is met at TT,
 where the power was taken.
@@ -1046,11 +1120,28 @@ The design is full scan with clock gating throughout. Each partition has
 four chains on ``clk``, and the top has four on ``clk`` and one on
 ``pclk``, which makes 21 in all (``scan_in`` and ``scan_out`` in Moshi-OSP
 interface, Scan). No chain mixes clocks or ends on the first stage of a
-synchronizer. The partition's 5,093 flops make chains of 1,274 and 1,273
-flops, 12.7 us a load at 10 ns. The top's own chains on ``clk`` hold 829 to
-832 flops, and the ``pclk`` chain, with the APB slave and its registers,
-holds 560. The chains are stitched by placement, and the flow lists their
+synchronizer. Every register of both levels is in a chain, the four
+``clk`` load pending flags of the status snapshot included, which release
+1.3 had to leave out because they were spare flops. In the first 900 MHz
+build the partition's 5,095 flops make chains of 1,274 and 1,273 flops,
+12.7 us a load at 10 ns. The top's own chains on ``clk`` hold 832 and 833
+flops, and the ``pclk`` chain, with the APB slave and its registers, holds
+566. The chains are stitched by placement, and the flow lists their
 lengths and polarities in its scan report.
+
+The scan pins are timed in ``shift`` only. In ``func`` ``scan_en`` is held
+at 0, so no flop captures a scan input and the scan outputs carry no
+function, yet the timer still checks the scan input of every scan flop.
+Timed at 1.111 ns those paths only eat into the port margins, so the
+``func`` constraints of both levels false-path every path from ``scan_in``
+and to ``scan_out``, with that reason beside them (DR-42). The flow runs in
+a mode of its own that leaves ``scan_en`` and ``test_mode`` free, because
+it must close both modes in one database. There it drops only the setup of
+paths from ``scan_en``, ``test_mode`` and ``scan_in`` and to
+``scan_out``, and keeps their hold, which the shift paths need. Before this
+change the first routed top read -151 ps on ``test_mode`` into the
+``pclk`` load pending flags, a path that only the flow times at the
+functional clock.
 
 Two short simulations of the final netlists check what sign-off does not.
 The scan shift (``make scan-shift-LEVEL``) holds ``test_mode`` and
@@ -1152,6 +1243,9 @@ the 10 groups along the south channel and halfway up the channels away
 from the pin registers have none. The four strip groups from x = 103 um to
 250 um lie near the APB slave and its copy registers, so each has one flop
 on ``pclk``, and the top has 22 spare flops on ``clk`` and 4 on ``pclk``.
+In the first 900 MHz build 9 groups have no flops and the five strip
+groups from x = 54 um to 250 um have one flop on ``pclk`` each, so the top
+has 23 spare flops on ``clk`` and 5 on ``pclk``.
 
 Each group is placed on two abutting rows at its grid point, off taps,
 macros, halos, pin bands and other blockages, and off the partitions in the
@@ -1181,7 +1275,8 @@ the top's ECO used 58 cells of groups 15 to 20 along the strip, which
 leaves 17 whole groups and puts the farthest logic cell 120.8 um from one
 (22,090 of 30,330 cells beyond 47 um, against 44.6 um in release 1.2). A
 later ECO in the strip will therefore take cells from groups that are no
-longer whole.
+longer whole. Release 2.0 is a new base, so its spare groups are whole
+again (31 in the partition and 23 in the top in the first 900 MHz build).
 
 Partition
 ~~~~~~~~~
@@ -1248,6 +1343,13 @@ the write event opens, where the decoded event used to be a load enable of
 70 flops. Neither change moves a transfer at any port by a cycle. The top
 now synthesizes to 16,887 cells instead of 17,218.
 
+Release 2.0 brings release 1.3's change into the top's RTL (DR-46): the
+``clk`` side's load pending flags in ``osp_config`` and the status
+snapshot, the ``pclk`` side's flags, the turns of the two handshakes and
+the revision in ``osp_apb``. It is the function of release 1.3's ECO, and
+the interface's cycle figures are those of release 1.3. No RTL change was
+made for the 900 MHz timing (DR-47). The outlines stay as they are.
+
 The outline is fixed from the partition's measured area at the freeze. The
 partition's synthesized cells and macros cover 6,474 um2 (3,304 um2 of
 logic and 3,170 um2 of SRAM). At 52% starting utilization that asks for a
@@ -1307,7 +1409,7 @@ README's table of results and in the runs folder, not here.
      - 6 cycles
      - 5 cycles
    * - ``clk`` at SS, 0.63 V, 100 C
-     - 1.25 ns
+     - 1.111 ns
      - pairing loop about 0.7 ns
    * - partition cells
      - about 23,000
