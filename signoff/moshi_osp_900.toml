@@ -139,6 +139,23 @@ scheme = "qualified"
 from = ["u_status.snapshot_status*", "u_status.snapshot_rejects*", "u_status.snapshot_fails*", "u_status.snapshot_programs*"]
 reason = "holding registers stay still from their capture until the next request, and the pclk copy is clocked only through a gate that the synchronized acknowledge opens"
 
+# load pending flags, clk to pclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot_load_pending*"]
+reason = "the clk side's load pending flags, captured with the status holding registers and still until the next snapshot request; each pclk flag takes its flag only in the cycle of a snapshot copy, which the synchronized acknowledge selects"
+
+# Scan inputs of the partitions in func. The top's func constraints take the
+# scan pins out of timing, so the search counts them as asynchronous. Inside a
+# partition each reaches only scan inputs of flops whose scan enable func
+# holds at 0, where the partition's own search finds no crossing.
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_chan*.scan_in*"]
+modes = ["func"]
+reason = "scan chain inputs, deselected by scan_en at 0 in func and driven by the tester only in shift"
+
 # reserved fields and the APB byte offset
 [[allow]]
 what = "unread_input"
