@@ -11,7 +11,7 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
-F8, H7), and ``r13_release_1_3`` (E3, S49, S50, F10, H9). S47, S48, F9
+F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), and ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade. S47, S48, F9
 and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
 S52, F11 and H10 the release run that names release 1.3 by ``619848e``
 (DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
@@ -926,6 +926,146 @@ and area).
      -
      -
      - 82,727 die
+   * - P3
+     - ``osp_chan``
+     - release 2.0 RTL at 1.111 ns
+     - detailed placement, ideal clocks
+     - +52.4
+     - 0
+     -
+     -
+     -
+     - 57.4% placed
+   * - P4
+     - ``moshi_osp``
+     - release 2.0 RTL at 1.111 ns
+     - detailed placement, ideal clocks
+     - +97.6
+     - 0
+     -
+     -
+     -
+     - 69.2% placed
+   * - S53
+     - ``osp_chan``
+     - first routed build at 1.111 ns (``osp_chan_900``)
+     - sign-off, timing groups alone, pass
+     - +81.9
+     - 0
+     - +10.8
+     - 8 (0 edges short)
+     -
+     - 12,999 die
+   * - S54
+     - ``moshi_osp``
+     - the same build (``moshi_osp_900``)
+     - sign-off, timing groups alone, pass
+     - +56.5
+     - 0
+     - +11.6
+     - 5 (0 edges short)
+     -
+     - 82,727 die
+   * - S55
+     - ``osp_chan``
+     - the same layout, ``--record``
+     - sign-off, PASS (28 passed)
+     - +81.9
+     - 0
+     - +10.8
+     -
+     - 0 judged
+     - 12,999 die
+   * - S56
+     - ``moshi_osp``
+     - the same layout, ``--record``
+     - sign-off, FAIL on crossings alone (20 unlisted)
+     - +56.5
+     - 0
+     - +11.6
+     -
+     - 0 judged
+     - 82,727 die
+   * - S57
+     - ``moshi_osp``
+     - the same layout with the two crossing entries, ``--record``
+     - sign-off, PASS (29 passed)
+     - +56.5
+     - 0
+     - +11.6
+     -
+     - 0 judged
+     - 82,727 die
+   * - F12
+     - both, flat
+     - S55 and S57 parasitics
+     - flat timing, pass
+     - +36.1
+     - 0
+     - +10.9
+     -
+     -
+     -
+   * - H11
+     - ``moshi_osp``
+     - views from S55 and S57, manifest of release 2.0 (modified work tree)
+     - hand-off and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
+   * - N1
+     - ``osp_chan``
+     - S53's sources without spare flops, in a copy
+     - sign-off, timing groups alone, pass
+     - +65.8
+     - 0
+     - +8.9
+     -
+     -
+     -
+   * - N2
+     - ``moshi_osp``
+     - the same copy
+     - sign-off, timing groups alone, pass
+     - +67.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - X1
+     - ``moshi_osp``
+     - S54's sources with the request and release pin registers over their pins, in a copy
+     - sign-off, timing groups alone, pass; not taken
+     - +36.2
+     - 0
+     - +12.2
+     -
+     -
+     -
+   * - S58
+     - ``osp_chan``
+     - release 1.3 (``619848e``) rebuilt on this machine, 800 MHz
+     - sign-off, timing groups alone, pass
+     - +121.3
+     - 0
+     - +11.0
+     -
+     -
+     -
+   * - S59
+     - ``moshi_osp_load_pending``
+     - the same build
+     - sign-off, timing groups alone, pass
+     - +52.7
+     - 0
+     - +12.0
+     -
+     -
+     -
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
 with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
