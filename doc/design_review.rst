@@ -478,8 +478,8 @@ it exists and passes.
      - high
      - Those figures are frozen for release 2.0. A timing fix that would
        move one is not made. No path needed one in P3, P4, S53 or S54.
-     - every bench run
-     - open
+     - every bench run (S55, S57)
+     - closed
    * - DR-42
      - Release 2.0 work order: the scan pins keep their delays in
        ``func``, and a scan flop's scan input stays timed with ``scan_en``
@@ -496,8 +496,8 @@ it exists and passes.
        ``scan_en``, ``test_mode`` and ``scan_in`` and to ``scan_out``, and
        keeps their hold. Without it the first routed top read -151 ps on
        ``test_mode`` into the ``pclk`` load pending flags.
-     - ``func`` timing of both levels (S53, S54); flat timing
-     - open
+     - ``func`` timing of both levels (S55, S57); flat timing F12
+     - closed
    * - DR-43
      - Release 2.0 work order: with the port budgets kept in picoseconds,
        release 1.3's slack less 138.9 ps gives ``u_req_pins`` an input and
@@ -508,11 +508,14 @@ it exists and passes.
      - The trial's class table reads each class after its margin, and the
        sum of each pin register's input and output slack against both
        margins together. P4's lowest sum is 256.8 ps at ``u_req_pins``,
-       so the expected fixes (pin registers over their pins, a registered
-       ``din_req_ready``, a shorter ``u_gather`` path) were not made. S54
-       reads the worst output at +110.9 ps (margin 85 ps) and no path
-       under +56.5 ps.
-     - class table of P4; the top's slack in S54
+       so the expected fixes (a registered ``din_req_ready``, a shorter
+       ``u_gather`` path) were not made. Routed, the top's pin registers
+       sum to 120.3 ps or more (``u_desc_port``). The worst output,
+       ``din_req[6]``, reads +67.9 ps with the views against its 85 ps
+       margin and +36.1 ps flat (F12). Holding the request and release
+       registers over their pins (X1) cost 20 ps of the top's setup and
+       was not taken.
+     - class table of P4; the top's slack in S57; flat timing F12
      - closed
    * - DR-44
      - Release 2.0 work order: the release asked for no open row in
@@ -533,8 +536,8 @@ it exists and passes.
      - No change. The setting stays at twice each level's estimate, as in
        the 800 MHz grade, and the comment in the limits says how it is
        read.
-     - size check
-     - open
+     - size check (S55, S57)
+     - closed
    * - DR-46
      - Release 2.0: release 1.3's load pending flag and revision were a
        metal ECO on release 1.2's spare cells, and a new base built from
@@ -547,8 +550,8 @@ it exists and passes.
        four ``clk`` flags are ordinary registers in the top's ``clk``
        chains, so every register of both levels is in a chain.
      - bench run ``load_pending``; the fault copies of the load pending
-       check; scan shift check
-     - open
+       check; scan shift check (21 of 21 chains)
+     - closed
    * - DR-47
      - Release 2.0: ``clk`` at 1.111 ns leaves 1,073 ps after uncertainty,
        and the outside delays stay in picoseconds, so the budgets of the
@@ -561,8 +564,8 @@ it exists and passes.
        their reasons, and trial placements of both levels read every class
        against its margin before the layout. Every class met its margin,
        so no RTL change was made for timing.
-     - P3, P4, S53, S54; the whole sign-off runs of both levels
-     - open
+     - P3, P4, S53, S54; the whole sign-off runs S55 and S57
+     - closed
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked

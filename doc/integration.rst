@@ -98,7 +98,8 @@ cells, and 1.0% for the partition grid below its M6 pins. The block's 3%
 begins at its M9 pins. The drop of the SoC grid down to those pins is not
 part of it and stays the SoC's share. The drops measured for release 1.3
 are listed with their runs under Figures, and both levels were well inside
-their parts. Release 2.0's will come from its sign-off runs.
+their parts. Release 2.0's are given under Release 2.0, and both levels
+are again well inside their parts.
 
 The SRAMs are taken at 1.69 mW for each 256x64 and 1.13 mW for each
 128x64, the specification's 1.5 and 1.0 mW at 800 MHz scaled to 900 MHz.
@@ -291,8 +292,8 @@ estimates:
   figure assumed above. Power and IR drop are therefore estimates too.
 - The top is timed with the partitions as their Liberty models. A flat run
   of both levels' netlists with sign-off parasitics passed in both modes at
-  SS, TT and FF in every release up to 1.3 (F3 to F11). Release 2.0's flat
-  run has not been made yet.
+  SS, TT and FF in every release up to 1.3 (F3 to F11), and in release 2.0
+  (F12).
 
 Release 1.2
 -----------
@@ -393,25 +394,27 @@ is in flight for at most 32 ``pclk`` plus 24 ``clk`` cycles, which is
 ``clk`` load pending flags included, so each of the top's four ``clk``
 chains is one flop longer than in release 1.3.
 
-Power and IR drop have not been measured for release 2.0 yet. Its
-sign-off runs will give them, and they will be listed here with their runs.
-Switching power rises with the clock, so release 1.3's figures under
-Figures are no bound for release 2.0. The SRAMs are assumed at 1.69 and
-1.13 mW (Power).
+Power rises with the clock. With the workload's activity at TT, a
+partition takes 24.86 mW (S55) and the block 112.78 mW (S57), against
+22.28 and 101.02 mW in release 1.3, with the SRAMs at 1.69 and 1.13 mW
+(Power). These are estimates, as the SRAMs have no power model of their
+own.
 
-The figures below come from the first routed build at 1.111 ns. S53 and
-S54 are sign-off runs of its partition and top that check timing alone,
-on the sign-off extraction, with the top timed by the partition's views.
-The whole sign-off runs, the flat timing and the hand-off views of release
-2.0 will follow.
+The figures below come from the routed build at 1.111 ns that the whole
+sign-off runs S55 (partition) and S57 (top) passed, with flat timing F12 on
+their parasitics. S53 and S54 are the timing groups alone on the same
+layouts and gave the same figures.
 
 ===========================================  =====================================  ========
 figure                                       value                                  run
 ===========================================  =====================================  ========
-``clk`` setup slack at SS, partition         +81.9 ps                               S53
-hold slack, partition                        +38.0 ps SS, +10.8 ps FF               S53
-``clk`` setup slack at SS, top (by views)    +56.5 ps                               S54
-hold slack, top                              +27.7 ps SS, +11.6 ps FF               S54
+``clk`` setup slack at SS, partition         +81.9 ps                               S55
+hold slack, partition                        +38.0 ps SS, +10.8 ps FF               S55
+``clk`` setup slack at SS, top (by views)    +56.5 ps                               S57
+hold slack, top                              +27.7 ps SS, +11.6 ps FF               S57
+flat ``func`` timing, both levels            +36.1 ps setup SS, +10.9 ps hold FF    F12
+static IR drop                               0.18% partition, 0.79% top             S55, S57
+power with the workload (TT, estimates)      24.86 mW partition, 112.78 mW block    S55, S57
 setup slack in scan shift                    +8,970.9 ps partition, +817.8 ps top   S53, S54
 mean ``clk`` arrival, partition registers    262 ps SS, 186 ps TT, 143 ps FF        S53
 mean ``clk`` arrival, top registers          485 ps SS, 352 ps TT, 275 ps FF        S54

@@ -604,8 +604,8 @@ partition outputs into the scoreboard 9.5 ps better. The sign of the
 smaller differences follows the top's clock tree, so we keep their size in
 both directions. F1 and F2 ran at 800 MHz, but the differences come from
 where each run takes its clock reference, not from the period, so we keep
-the same margins at 900 MHz. The flat run of release 2.0 will check them
-again.
+the same margins at 900 MHz. The flat run of release 2.0 (F12) read the
+worst output, ``din_req[6]``, 31.8 ps worse than the views.
 
 .. list-table:: Setup margin at SS, read against the partition's views
    :header-rows: 1
@@ -646,6 +646,15 @@ timing classes lists it. In the top's trial P4 the lowest sum was
 met its margin, so the expected fixes (pin registers over their pins, a
 registered ``din_req_ready``, a shorter path in ``u_gather``) were not
 made.
+
+Routed, one margin is not held. With the sign-off parasitics of S57 the
+output ``din_req[6]`` reads +67.9 ps with the views, against 85 ps, while
+every pin register's sum still meets 105 ps (the lowest is ``u_desc_port``
+at 120.3 ps, ``u_req_pins`` 143.5 ps). Flat timing, which the margin
+stands in for, reads that path at +36.1 ps (F12). Holding the request and
+release registers over their pins (X1) lifted ``din_req[6]`` but left
+``desc_ready`` at +72.1 ps and cost the top 20 ps of setup elsewhere, so
+it was not taken (``runs/r14_release_2_0.rst``).
 
 Hold showed the same worst figures flat as with the views in F1 and F2, at
 FF. Hold inside a block can still read 4 to 6 ps worse flat than alone, so
@@ -1245,7 +1254,11 @@ from the pin registers have none. The four strip groups from x = 103 um to
 on ``pclk``, and the top has 22 spare flops on ``clk`` and 4 on ``pclk``.
 In the first 900 MHz build 9 groups have no flops and the five strip
 groups from x = 54 um to 250 um have one flop on ``pclk`` each, so the top
-has 23 spare flops on ``clk`` and 5 on ``pclk``.
+has 23 spare flops on ``clk`` and 5 on ``pclk``. At 900 MHz the top's
+spare flops cost about 10 ps of setup: +56.5 ps with them (S57) against
++67.0 ps in the same build without them (N2). In the partition the build
+without them came out at +65.8 ps against +81.9 ps (N1, S55), which is the
+spread of placement rather than a cost (``runs/r14_release_2_0.rst``).
 
 Each group is placed on two abutting rows at its grid point, off taps,
 macros, halos, pin bands and other blockages, and off the partitions in the
