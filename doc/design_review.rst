@@ -526,8 +526,9 @@ it exists and passes.
        after three different attempts at a target, it is cut from the best
        routed database with the row listed, and the README states that the
        level is not signed off.
-     - the README's status; the release run
-     - open
+     - the README's status; the release run of ``379d05a`` (S60, S61,
+       both SIGNOFF PASS)
+     - closed
    * - DR-45
      - Release 2.0 work order: sign-off bars synthesis at 1.5 times the
        ``cells`` setting, so 46,000 and 28,000 allow 69,000 and 42,000

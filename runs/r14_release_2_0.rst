@@ -382,6 +382,19 @@ Power rises with the clock: the SRAMs are set at 1.69 and 1.13 mW against
 pins, pin order, layers and LEF footprint are unchanged (``goals`` die area
 82,727 and 12,999 um2; the LEF pin check of H11 passes 14 of 14).
 
+Release run
+-----------
+
+Release 2.0 is ``379d05a``. Its ``make signoff`` in a fresh clone, with
+``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=10`` alone,
+passed 24 of 24 steps in 3,541 s (build 166 s, partition 1,209 s, top
+1,452 s, the load pending check's fault copies 455 s). The DEFs equal the
+working build's (``13eac271...`` and ``ee6e32df...``), S60 and S61 ended
+SIGNOFF PASS with record 16 of 16 and 17 of 17 against the file that S55
+and S57 wrote, F13 equals F12, the manifest of H12 names release 2.0 at
+``379d05a`` (clean), and ``git status`` was clean at the end. Excerpt:
+``runs/signoff/release_2_0_s60_s61.txt``.
+
 Not done or not met
 -------------------
 

@@ -11,7 +11,7 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
-F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), and ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade. S47, S48, F9
+F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), and ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade. S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
 and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
 S52, F11 and H10 the release run that names release 1.3 by ``619848e``
 (DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
@@ -1066,6 +1066,46 @@ and area).
      -
      -
      -
+   * - S60
+     - ``osp_chan``
+     - release 2.0 named by ``379d05a``: ``make signoff`` of a fresh clone with ``SIGNOFF_JOBS=10`` and no other flag
+     - sign-off, PASS (record 16 of 16)
+     - +81.9
+     - 0
+     - +10.8
+     -
+     - 0 judged
+     - 12,999 die
+   * - S61
+     - ``moshi_osp``
+     - the same ``make signoff``, 24 of 24 steps passed in 3,541 s, ``git status`` clean
+     - sign-off, PASS (30 passed, record 17 of 17)
+     - +56.5
+     - 0
+     - +11.6
+     -
+     - 0 judged
+     - 82,727 die
+   * - F13
+     - both, flat
+     - S60 and S61 parasitics, the same ``make signoff``
+     - flat timing, pass
+     - +36.1
+     - 0
+     - +10.9
+     -
+     -
+     -
+   * - H12
+     - ``moshi_osp``
+     - views from S60 and S61, the same ``make signoff``; manifest of release 2.0 at ``379d05a`` (clean)
+     - hand-off and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
 with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
