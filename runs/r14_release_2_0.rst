@@ -395,6 +395,12 @@ and S57 wrote, F13 equals F12, the manifest of H12 names release 2.0 at
 ``379d05a`` (clean), and ``git status`` was clean at the end. Excerpt:
 ``runs/signoff/release_2_0_s60_s61.txt``.
 
+CI of ``379d05a`` in a fresh clone, with an empty home folder, ``CI=true``
+and a read-only copy of the lock folder, passed 9 of 9 steps in 854 s
+(function steps 775 s for the top and 851 s for the partition, side by
+side), inside its 20-minute aim. Its first minutes overlapped the end of
+the release run.
+
 Not done or not met
 -------------------
 
