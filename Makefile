@@ -53,6 +53,7 @@ help:
 	@echo "test-floorplan-spares   the floorplan check refusing the partition without one spare group"
 	@echo "test-scan-shift-spares  the scan shift bench refusing a chain that takes a spare flop"
 	@echo "test-load-pending-check bench run load_pending failing on each fault copy of the RTL"
+	@echo "test-snapshot-reset     the snapshot handshake's unit bench across rst_n pulses"
 	@echo "signoff                 every level rebuilt to GDS, signed off, and the project's checks"
 	@echo "LEVEL is one of: $(LEVELS)"
 

@@ -567,6 +567,58 @@ it exists and passes.
        so no RTL change was made for timing.
      - P3, P4, S53, S54; the whole sign-off runs S55 and S57
      - closed
+   * - DR-48
+     - Release 2.0: a TLC wordline's read-verify passes and its first
+       release word is taken, then ``rel_ready`` stays 0 with the word of
+       bit-page 1 waiting. A second bit-page 1 of that wordline, with a new
+       handle, misses every slot and is not rejected, because the entry was
+       returned to the partition when its last word entered the two-word
+       release pin register. It opens a slot that never completes, its
+       handle is never released, and ``CHn_STATUS`` [26:21] reads 0 while
+       the words wait. QLC fails the same way with two or three of four
+       words taken.
+     - high
+     - The last word of an entry carries the entry's number through the
+       pin register, and the entry goes back to its partition only when
+       that word has been taken at ``rel_``, as a reject credit already
+       did. A wordline is held for retention until then.
+     - ``faults`` (its release_hold phase, also ``+test=release_hold``)
+     - closed
+   * - DR-49
+     - Release 2.0: the FIC holds ``chN_cmd_ready`` at 0 on a wordline's
+       last program-setup and returns a program status for that die-plane
+       in the cycle before the program-confirm is first offered. The
+       status is taken as the confirm's, so the read-verify follows before
+       the program has ended and the wordline is released with the fail
+       code. A verify status in the cycle before a read-verify is first
+       offered is taken the same way. The die-plane entered its programming
+       or verifying state at the edge that loaded the command into the
+       ``ch_cmd`` register, the same edge at which the status pin register
+       sampled the early status.
+     - high
+     - For one cycle after that edge the partition ignores a status for
+       the die-plane whose confirm or read-verify was loaded. A status in
+       the cycle of the first offer is in flight and taken.
+     - ``faults`` (its early_status phase, also ``+test=early_status``)
+     - closed
+   * - DR-50
+     - Release 2.0: the ``pclk`` side has seen the acknowledge of a status
+       snapshot and copies at its next edge, and ``rst_n`` falls then for
+       2 to 20 ``clk`` cycles. The reset cleared the request synchronizer
+       and the snapshot unit's handshake flags, so the request, still high
+       when the reset ended, was captured a second time, and the holding
+       registers could change within the one-period bound of the copy
+       (as little as 14 ps before the copy edge in the unit bench).
+     - high
+     - The request synchronizer is kept out of reset, and a capture waits
+       until the request has been seen low since the reset ended, as in
+       the configuration unit. A request still high then is acknowledged
+       without a capture, so its copy holds the last capture before the
+       reset. The configuration request, the other crossing with a
+       handshake into ``clk``, already had that guard.
+     - ``make test-snapshot-reset`` (the snapshot unit bench, 646
+       ``rst_n`` pulses)
+     - closed
 
 Rows DR-17 to DR-20 come from the protocol models of the message flow and
 of the partition's pipeline (``make model``), which were checked
@@ -613,6 +665,10 @@ longest crossing path against its bound of one ``clk`` period, the SRAM
 power scaled to 900 MHz, the IR split and both levels' slack at 1.111 ns.
 Rows DR-46 and DR-47 record the change itself.
 
+Rows DR-48 to DR-50 are defects of release 2.0 that its bench did not
+reach, each shown with its failing input cycle by cycle. Each has a test
+that fails on release 2.0's RTL and passes on release 2.1's.
+
 Recomputed in the first review and found sound: the top port budgets at
 800 MHz (532, 587 and 772 ps), the retention path of five cycles with a
 worst stage of about 460 ps at the slow corner, the pairing loop at an
@@ -635,8 +691,9 @@ patch of its ECO. Release 1.2 holds them in the sources, adds
 after each reset. The run ``planes`` answers a survivor of the partition's
 mutant draw. Release 1.3 added ``load_pending`` and a load pending check in
 every run, in the patch of its ECO, and release 2.0 holds them in the
-sources with the bench locked. Rows DR-41 to DR-47 stay open until their
-runs on release 2.0 exist and pass.
+sources. Release 2.1 adds the release_hold and early_status phases to
+``faults`` (sign-off takes at most twelve runs, so each phase is also a run
+of its own by name) and the snapshot unit bench.
 
 .. list-table::
    :header-rows: 1

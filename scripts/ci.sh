@@ -53,6 +53,7 @@ flow_checks() {
   run partition-flow make ci-flow
   run floorplan-check-refuses make test-floorplan-check
   run scan-and-reset-checks make scan-shift-osp_chan test-scan-shift test-scan-shift-spares test-reset-check reset-check-rtl \
+    test-snapshot-reset \
     CHECK_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
   run partition-equivalence make equivalence-osp_chan LATER_NETLIST_osp_chan=build/osp_chan/6_scan_stitch.v
   signoff_run partition-early signoff/osp_chan_900.toml --early build/osp_chan/6_scan_stitch.def \

@@ -53,6 +53,7 @@ step scan-shift-moshi_osp make scan-shift-moshi_osp
 step reset-check-rtl make reset-check-rtl
 step reset-check-osp_chan make reset-check-osp_chan
 step reset-check-moshi_osp make reset-check-moshi_osp
+step snapshot-reset make test-snapshot-reset
 step flat-timing make flat-timing TOP_OUT=build/signoff/moshi_osp_900 PARTITION_OUT=build/signoff/osp_chan_900
 
 # Hand-off views from the judged databases, and their checks. SIGNOFF_RUNS

@@ -182,6 +182,7 @@ module osp_bufmgr
           if ($isunknown(rel_data)) fail($sformatf("release %h has unknown bits", rel_data));
           else ref_model.on_release(rel_data, rel_offer);
           rel_pending = 0;
+          if (knob.rel_limit && knob.rel_takes > 0) knob.rel_takes--;
         end
       end else begin
         if (rel_valid !== 1'b0) fail($sformatf("rel_valid is %b", rel_valid));
@@ -189,10 +190,11 @@ module osp_bufmgr
         rel_pending = 0;
       end
       // now and then rel_ready stays low for a long stretch, so that entries
-      // wait for their release while programs go on
+      // wait for their release while programs go on; with rel_limit set, it
+      // stays low once rel_takes more words are taken
       if (rel_stall > 0) rel_stall--;
       else if (knob.rel_stalls && chance(1) && chance(10)) rel_stall = range(500, 4000);
-      rel_ready_q <= rel_stall == 0 && chance(knob.rel_ready_pct);
+      rel_ready_q <= rel_stall == 0 && chance(knob.rel_ready_pct) && !(knob.rel_limit && knob.rel_takes == 0);
     end
 
     bm_idle = order.size() == 0 && !din_valid_q;

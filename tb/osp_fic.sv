@@ -48,6 +48,7 @@ module osp_fic
   status_t     wrong_q [$];
   status_t     sts_cur;
   bit          sts_real = 0;
+  bit          sts_timed = 0;
 
   // data pauses near the end of chunks
   int          pause = 0;
@@ -88,7 +89,9 @@ module osp_fic
     sts_q.delete();
     wrong_q.delete();
     stray_status[CH].delete();
+    timed_status[CH].delete();
     sts_real = 0;
+    sts_timed = 0;
     pause = 0;
     cmd_pending = 0;
     dat_pending = 0;
@@ -319,6 +322,10 @@ module osp_fic
       if (sts_valid_q) begin
         last_sts_cyc = cyc;
         if (sts_real) begin
+          // a timed status replaces the FIC's own, which may be queued already
+          if (sts_timed) begin
+            for (int i = sts_q.size() - 1; i >= 0; i--) if (sts_q[i].dp == sts_cur.dp) sts_q.delete(i);
+          end
           state[sts_cur.dp] = IDLE;
           ref_model.on_status(CH, key[sts_cur.dp], sts_cur.word[4], sts_cur.word[5]);
         end
@@ -335,7 +342,8 @@ module osp_fic
             end
           end
           PROG, VERIFY: begin
-            if (cyc >= due[dp]) begin
+            // verify_hold keeps a die-plane's verify running until it is cleared
+            if (cyc >= due[dp] && !(state[dp] == VERIFY && knob.verify_hold[CH][dp])) begin
               status_t s;
               bit      verify;
               verify = state[dp] == VERIFY;
@@ -351,7 +359,21 @@ module osp_fic
 
       // next status
       sts_real = 0;
-      if (sts_q.size() > 0 && (!knob.spaced_status || (cyc - last_sts_cyc >= 16 && ref_model.release_idle()))) begin
+      sts_timed = 0;
+      while (timed_status[CH].size() > 0 && timed_status[CH][0].cycle <= cyc) begin
+        fail($sformatf("ch%0d status %h for cycle %0d queued too late", CH, timed_status[CH][0].word, timed_status[CH][0].cycle));
+        void'(timed_status[CH].pop_front());
+      end
+      if (timed_status[CH].size() > 0 && timed_status[CH][0].cycle == cyc + 1) begin
+        timed_status_t t;
+        t = timed_status[CH].pop_front();
+        sts_cur.dp = int'(t.word[2:0]) * 2 + int'(t.word[3]);
+        sts_cur.word = t.word;
+        sts_real = t.ends_operation;
+        sts_timed = 1;
+        sts_valid_q <= 1;
+        sts_q_word <= t.word;
+      end else if (sts_q.size() > 0 && (!knob.spaced_status || (cyc - last_sts_cyc >= 16 && ref_model.release_idle()))) begin
         sts_cur = sts_q.pop_front();
         sts_real = 1;
         sts_valid_q <= 1;

@@ -74,6 +74,9 @@ package osp_ref_pkg;
     int dat_pauses;
     int dat_pause_cycles;
     bit reject_hold;
+    logic [15:0] verify_hold [4];
+    bit rel_limit;
+    int rel_takes;
   } knobs_t;
 
   // A word that reached din_ this many cycles ago counts as staged, so ch_dat
@@ -109,6 +112,17 @@ package osp_ref_pkg;
   // statuses for die-planes with nothing in flight, sent by the FIC when its
   // status port is free
   logic [15:0] stray_status [4][$];
+
+  // Statuses that the FIC sends in the cycle named, ahead of its own. One
+  // that ends the operation stands in for the FIC's own status of the
+  // operation in flight on its die-plane.
+  typedef struct {
+    logic [15:0] word;
+    longint      cycle;
+    bit          ends_operation;
+  } timed_status_t;
+
+  timed_status_t timed_status [4][$];
 
   // failures to inject, by wordline key
   bit     inject_prog_fail [int];

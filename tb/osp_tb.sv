@@ -223,6 +223,10 @@ module osp_tb;
   string  test = "workload";
   longint max_cycles = 1000000;
 
+  // the phase under way and its first cycle, from which it bounds its length
+  string  phase = "";
+  longint phase_start = 0;
+
   function automatic void report();
     $display("bench: test %s, %0d cycles, %0d descriptors taken, %0d release words, %0d resets after power-on, %0d breaks of the FTL bound",
              test, cyc, ref_model.accepted, ref_model.releases, reset_from.size(), ref_model.bound_breaks);
@@ -840,8 +844,11 @@ module osp_tb;
     knob.dat_pauses = 0;
     knob.dat_pause_cycles = 0;
     knob.reject_hold = 0;
+    knob.rel_limit = 0;
+    knob.rel_takes = 0;
     for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
     for (int c = 0; c < 4; c++) knob.cmd_limit[c] = 0;
+    for (int c = 0; c < 4; c++) knob.verify_hold[c] = '0;
   endfunction
 
   function automatic void random_knobs();
@@ -929,7 +936,8 @@ module osp_tb;
     if (ref_model.latency_max > 6) fail($sformatf("release latency %0d is above the limit of 6", ref_model.latency_max));
   endtask
 
-  task automatic finish_run();
+  // idle block and counters, at the end of a run or of one of its phases
+  task automatic idle_checks();
     wait_until_quiet();
     cycles(1000);
     for (int c = 0; c < 4; c++) begin
@@ -943,6 +951,10 @@ module osp_tb;
     end
     if (first_offers < rst_pulses)
       fail($sformatf("only %0d of %0d resets were followed by a descriptor in their first cycle", first_offers, rst_pulses));
+  endtask
+
+  task automatic finish_run();
+    idle_checks();
     if (test == "workload") workload_figure();
     if (test == "retention") latency_figure();
     report();
@@ -2498,10 +2510,428 @@ module osp_tb;
       fail($sformatf("load_pending: the monitor judged %0d reads of 1, %0d deadlines and %0d reads of 0", lp_ones, lp_deadlines, lp_zero_reads));
   endtask
 
+  // Release words, first offers and takes at the ports, kept by handle or
+  // wordline for the runs below
+  logic [1:0] release_code [int];
+  longint     setup_take [int];
+  longint     confirm_offer [int];
+  longint     verify_offer [int];
+  bit         offer_waiting [4];
+
+  function automatic void clear_port_records();
+    release_code.delete();
+    setup_take.delete();
+    confirm_offer.delete();
+    verify_offer.delete();
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && rel_valid === 1'b1 && rel_ready === 1'b1 && !$isunknown(rel_data))
+      release_code[int'(rel_data[15:0])] = rel_data[21:20];
+    for (int c = 0; c < 4; c++) begin
+      cmd_t command;
+      bit   offered;
+      int   key;
+      command = ch_cmd[c];
+      offered = rst_n === 1'b1 && ch_cmd_valid[c] === 1'b1 && !$isunknown(command);
+      if (offered) begin
+        key = cmd_key(c, command);
+        if (!offer_waiting[c] && command.opcode == OP_PROGRAM_CONFIRM) confirm_offer[key] = cyc;
+        if (!offer_waiting[c] && command.opcode == OP_READ_VERIFY) verify_offer[key] = cyc;
+        if (ch_cmd_ready[c] === 1'b1 && command.opcode == OP_PROGRAM_SETUP) setup_take[key] = cyc;
+      end
+      offer_waiting[c] = offered && ch_cmd_ready[c] !== 1'b1;
+    end
+  end
+
+  // The runs below wait on the falling edge of clk and change knobs and
+  // timed statuses there, so that the models act on them at a known edge.
+  task automatic wait_key(int key, wl_state_e state, int limit, output bit ok);
+    longint start = cyc;
+    ok = 0;
+    while (!ok && cyc - start < limit) begin
+      @(negedge clk);
+      ok = ref_model.wls.exists(key) && ref_model.wls[key].state >= state;
+    end
+    if (!ok) fail($sformatf("%s: %s not %s after %0d cycles", phase, key_name(key), state.name(), limit));
+  endtask
+
+  // a snapshot is at most about 1 us old when read
+  task automatic snapshot_wait();
+    cycles(int'(1500.0 / period_ns));
+  endtask
+
+  // the handles of a wordline, with the code of each one's release word
+  function automatic string release_codes(int key);
+    string text = "";
+    wl_rec w = ref_model.wls[key];
+    for (int bp = 0; bp < w.pages; bp++) begin
+      int h = w.handles[bp];
+      text = {text, $sformatf(" %0d:%s", h, release_code.exists(h) ? $sformatf("%0d", release_code[h]) : "none")};
+    end
+    return text;
+  endfunction
+
+  // Waits until every accepted handle is released; a run that ends with
+  // handles out stops here rather than at the watchdog.
+  task automatic wait_released(int limit, string what);
+    longint start = cyc;
+    while (ref_model.outstanding > 0 && cyc - start < limit) @(negedge clk);
+    if (ref_model.outstanding > 0) begin
+      foreach (ref_model.held[h])
+        if (!ref_model.held[h].released) fail($sformatf("%s: handle %0d of %s never released", what, h, key_name(ref_model.held[h].key)));
+      ref_model.dump();
+      report();
+      $finish;
+    end
+  endtask
+
+  // Takes n more release words at rel_, with rel_ready low again after the last.
+  task automatic take_releases(int n, string what);
+    int     target = ref_model.releases + n;
+    longint start = cyc;
+    @(negedge clk);
+    knob.rel_takes = n;
+    while (ref_model.releases < target && cyc - start < 2000) @(negedge clk);
+    if (ref_model.releases < target) fail($sformatf("%s: %0d of %0d release words taken in 2000 cycles", what, n - (target - ref_model.releases), n));
+  endtask
+
+  // One wordline, verified with every other verify held, has some of its
+  // release words taken while the rest wait at rel_. A second bit-page 1
+  // with a new handle must then be rejected, since the wordline is held for
+  // retention until its last word is taken, and the entry must count in
+  // CHn_STATUS until then.
+  task automatic release_hold_case(int ch, int dp, int block, bit qlc, int taken);
+    int          key = wl_key(ch, dp >> 1, dp % 2, block, 0);
+    int          pages = qlc ? 4 : 3;
+    string       what = $sformatf("release_hold: ch%0d %s wordline with %0d of %0d words taken", ch, qlc ? "QLC" : "TLC", taken, pages);
+    int          entries;
+    longint      start;
+    bit          ok;
+    desc_t       copy;
+    wl_rec       w;
+    logic [31:0] value;
+    logic [31:0] counted;
+    logic [31:0] rejects;
+
+    // the verify status, and the first word at rel_
+    wait_key(key, WL_VERIFYING, 60000, ok);
+    if (!ok) return;
+    @(negedge clk);
+    knob.verify_hold[ch][dp] = 0;
+    wait_key(key, WL_VERIFIED, 2000, ok);
+    if (!ok) return;
+    w = ref_model.wls[key];
+    start = cyc;
+    while (!(rel_valid === 1'b1 && rel_data[15:0] == 16'(w.handles[0])) && cyc - start < 200) @(negedge clk);
+    if (rel_valid !== 1'b1 || rel_data[15:0] != 16'(w.handles[0])) begin
+      fail($sformatf("%s: its first release word is not offered at rel_", what));
+      return;
+    end
+
+    // some words taken, the next one waits
+    take_releases(taken, what);
+    cycles(20);
+    if (rel_valid !== 1'b1 || rel_data[15:0] != 16'(w.handles[taken]))
+      fail($sformatf("%s: rel_valid %b rel_data %h, expected the word of bit-page %0d waiting", what, rel_valid, rel_data, taken));
+
+    // a second bit-page 1
+    reg_read(reg_addr(REG_CH_REJECTS, ch), rejects);
+    copy = make_desc(ch, dp, block, 0, 1, qlc, 1);
+    ftl_q.push_back(copy);
+    start = cyc;
+    while (!ref_model.held.exists(int'(copy.handle)) && cyc - start < 2000) @(negedge clk);
+    if (!ref_model.held.exists(int'(copy.handle))) fail($sformatf("%s: the copy of bit-page 1 was not taken at desc_ in 2000 cycles", what));
+    snapshot_wait();
+    entries = ref_model.retained(ch);
+    reg_read(reg_addr(REG_CH_STATUS, ch), value);
+    if (value[26:21] != entries || value[20:15] != ref_model.in_slots(ch) || value[6:0] != 0)
+      fail($sformatf("%s: CH%0d_STATUS %h with the words waiting and the copy sent: %0d entries in use, %0d open slots, %0d queued, expected %0d, %0d and 0",
+                     what, ch, value, value[26:21], value[20:15], value[6:0], entries, ref_model.in_slots(ch)));
+
+    // the rest of the wordline, then the copy's reject
+    @(negedge clk);
+    knob.rel_limit = 0;
+    start = cyc;
+    while (!(w.state == WL_DONE && ref_model.held.exists(int'(copy.handle)) && ref_model.held[int'(copy.handle)].released)
+           && cyc - start < 4000) @(negedge clk);
+    @(negedge clk);
+    knob.rel_takes = 0;
+    knob.rel_limit = 1;
+    if (w.state != WL_DONE) fail($sformatf("%s: %0d of its words released", what, w.released));
+    if (!release_code.exists(int'(copy.handle)))
+      fail($sformatf("%s: the copy of bit-page 1 (handle %0d) has no release word 4000 cycles after the wordline's words were let go",
+                     what, copy.handle));
+    else if (release_code[int'(copy.handle)] != REL_REJECT)
+      fail($sformatf("%s: the copy of bit-page 1 (handle %0d) released with code %0d, expected %0d",
+                     what, copy.handle, release_code[int'(copy.handle)], REL_REJECT));
+
+    snapshot_wait();
+    reg_read(reg_addr(REG_CH_REJECTS, ch), counted);
+    if (counted != rejects + 1) fail($sformatf("%s: CH%0d_REJECTS reads %0d after the copy, expected %0d", what, ch, counted, rejects + 1));
+    reg_read(reg_addr(REG_CH_STATUS, ch), value);
+    if (value[26:21] != ref_model.retained(ch) || value[20:15] != ref_model.in_slots(ch))
+      fail($sformatf("%s: CH%0d_STATUS %h once released: %0d entries in use, %0d open slots, expected %0d and %0d",
+                     what, ch, value, value[26:21], value[20:15], ref_model.retained(ch), ref_model.in_slots(ch)));
+    $display("%s: cycle %0d %s released, %0d entries in use while its words waited, copy handle %0d released with code %0d, CH%0d_REJECTS %0d",
+             what, cyc, key_name(key), entries, copy.handle, release_code.exists(int'(copy.handle)) ? int'(release_code[int'(copy.handle)]) : -1,
+             ch, counted);
+  endtask
+
+  // Duplicates while the last release words of their wordline wait at rel_,
+  // on every channel: TLC wordlines with one and two of three words taken,
+  // QLC with two and three of four, each case on two channels. Both
+  // wordlines of a channel are sent at once on two die-planes, and their
+  // verify statuses are held, so that the cases take rel_ one at a time.
+  task automatic test_release_hold();
+    bit qlc [4][2] = '{'{0, 1}, '{0, 1}, '{1, 0}, '{1, 0}};
+    int taken [4][2] = '{'{1, 2}, '{2, 3}, '{2, 1}, '{3, 2}};
+    int dp [2] = '{5, 6};
+    phase = "release_hold";
+    max_cycles = phase_start + 90000;
+    clear_port_records();
+    knob.prog_min = 300;
+    knob.prog_max = 500;
+    knob.verify_min = 100;
+    knob.verify_max = 200;
+    knob.rel_limit = 1;
+    knob.rel_takes = 0;
+    for (int c = 0; c < 4; c++) knob.verify_hold[c] = '1;
+
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 2; k++) push_wl(c, dp[k], 40 + k, 0, qlc[c][k], 1);
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 4; c++) release_hold_case(c, dp[k], 40 + k, qlc[c][k], taken[c][k]);
+
+    for (int c = 0; c < 4; c++) knob.verify_hold[c] = '0;
+    knob.rel_limit = 0;
+    wait_released(20000, "release_hold");
+  endtask
+
+  function automatic logic [15:0] status_for(int dp, bit verify, bit failed);
+    logic [15:0] s = '0;
+    s[2:0] = 3'(dp >> 1);
+    s[3] = dp[0];
+    s[4] = verify;
+    s[5] = failed;
+    return s;
+  endfunction
+
+  function automatic void queue_status(int ch, int dp, bit verify, bit failed, longint at, bit ends);
+    timed_status_t t;
+    t.word = status_for(dp, verify, failed);
+    t.cycle = at;
+    t.ends_operation = ends;
+    timed_status[ch].push_back(t);
+  endfunction
+
+  // A last TLC wordline whose bit-page 2 the FIC holds at the command port
+  task automatic hold_last_setup(int ch, int dp, int block, output bit ok);
+    int     key = wl_key(ch, dp >> 1, dp % 2, block, 0);
+    longint start = cyc;
+    knob.cmd_takes[ch] = 2;
+    knob.cmd_limit[ch] = 1;
+    push_wl(ch, dp, block, 0, 0, 1);
+    ok = 0;
+    while (!ok && cyc - start < 20000) begin
+      @(negedge clk);
+      ok = ref_model.wls.exists(key) && ref_model.wls[key].setups == 2 && fic_setup_waiting[ch];
+    end
+    if (!ok) fail($sformatf("%s: %s bit-page 2 not held at the command port", phase, key_name(key)));
+    cycles(10);
+  endtask
+
+  // The held program-setup is taken in the cycle given back. Statuses for
+  // cycles from the one after the call on may be queued before release_setup.
+  task automatic plan_release(output longint at);
+    @(negedge clk);
+    at = cyc + 4;
+  endtask
+
+  task automatic release_setup(int ch, longint at);
+    while (cyc < at - 1) @(negedge clk);
+    knob.cmd_limit[ch] = 0;
+  endtask
+
+  task automatic expect_offer(ref longint offers [int], input int key, input longint at, input bit verify);
+    longint start = cyc;
+    while (!offers.exists(key) && cyc - start < 500) @(negedge clk);
+    if (!offers.exists(key)) fail($sformatf("%s: no %s of %s within 500 cycles", phase, kind_name(verify, 1), key_name(key)));
+    else if (offers[key] != at)
+      fail($sformatf("%s: %s of %s first offered in cycle %0d, expected cycle %0d as measured on the first wordline", phase,
+                     kind_name(verify, 1), key_name(key), offers[key], at));
+  endtask
+
+  // Names for messages. Task-local strings are kept out of the forked
+  // channel task below, because Verilator shares them between its calls.
+  function automatic string early_name(int ch);
+    return $sformatf("early_status: ch%0d", ch);
+  endfunction
+
+  function automatic string kind_name(bit verify, bit command);
+    if (command) return verify ? "read-verify" : "program-confirm";
+    return verify ? "verify" : "program";
+  endfunction
+
+  // One channel: a first wordline measures the cycles from the take of its
+  // held last program-setup to the confirm's first offer (d), and from its
+  // program status to the read-verify's first offer (l). Even channels
+  // then get verify statuses with the fail bit in the two cycles before the
+  // read-verify of the second wordline is first offered, and odd channels
+  // program statuses with the fail bit in the two cycles before its confirm
+  // is. Both must be ignored. A third wordline gets a passing program status
+  // in the first cycle of its confirm's offer and a failing verify status in
+  // the first cycle of its read-verify's offer, both of which are taken.
+  task automatic early_status_channel(int ch);
+    int     first = wl_key(ch, 2, 0, 700, 0);
+    int     second = wl_key(ch, 6, 1, 701, 0);
+    int     third = wl_key(ch, 4, 1, 702, 0);
+    bit     verify_kind = ch % 2 == 0;
+    longint taken_at;
+    longint start;
+    longint program_at;
+    longint d;
+    longint l;
+    bit     ok;
+
+    // first wordline: d
+    hold_last_setup(ch, 4, 700, ok);
+    if (!ok) return;
+    plan_release(taken_at);
+    release_setup(ch, taken_at);
+    start = cyc;
+    while (!confirm_offer.exists(first) && cyc - start < 500) @(negedge clk);
+    if (!confirm_offer.exists(first) || setup_take[first] != taken_at) begin
+      fail($sformatf("%s: bit-page 2 of %s taken in cycle %0d, expected %0d, confirm %0s", early_name(ch), key_name(first), setup_take[first], taken_at,
+                     confirm_offer.exists(first) ? "offered" : "not offered"));
+      return;
+    end
+    d = confirm_offer[first] - taken_at;
+
+    // second wordline: program statuses before its confirm on odd channels
+    hold_last_setup(ch, 13, 701, ok);
+    if (!ok) return;
+    plan_release(taken_at);
+    if (!verify_kind) begin
+      queue_status(ch, 13, 0, 1, taken_at + d - 2, 0);
+      queue_status(ch, 13, 0, 1, taken_at + d - 1, 0);
+    end
+    release_setup(ch, taken_at);
+    expect_offer(confirm_offer, second, taken_at + d, 0);
+
+    // first wordline: l, from its program status to its read-verify
+    wait_key(first, WL_PROGRAMMED, 40000, ok);
+    if (!ok) return;
+    start = cyc;
+    while (!verify_offer.exists(first) && cyc - start < 500) @(negedge clk);
+    if (!verify_offer.exists(first)) begin
+      fail($sformatf("%s: no read-verify of %s within 500 cycles of its program status", early_name(ch), key_name(first)));
+      return;
+    end
+    l = verify_offer[first] - ref_model.wls[first].prog_cyc;
+    $display("%s: cycle %0d, %0d cycles from the last program-setup's take to the confirm, %0d from the program status to the read-verify",
+             early_name(ch), cyc, d, l);
+    if (l < 4) begin
+      fail($sformatf("%s: read-verify %0d cycles after the program status, too soon to place two statuses before it", early_name(ch), l));
+      return;
+    end
+    wait_key(first, WL_DONE, 4000, ok);
+    if (!ok) return;
+
+    // third wordline: statuses in the first cycle of each offer
+    hold_last_setup(ch, 9, 702, ok);
+    if (!ok) return;
+    plan_release(taken_at);
+    queue_status(ch, 9, 0, 0, taken_at + d, 1);
+    queue_status(ch, 9, 1, 1, taken_at + d + l, 1);
+    release_setup(ch, taken_at);
+    expect_offer(confirm_offer, third, taken_at + d, 0);
+    expect_offer(verify_offer, third, taken_at + d + l, 1);
+    wait_key(third, WL_DONE, 4000, ok);
+    if (!ok) return;
+    $display("%s: cycle %0d %s released with codes%s after statuses in the first cycles of its offers", early_name(ch), cyc, key_name(third),
+             release_codes(third));
+
+    // second wordline: verify statuses before its read-verify on even channels
+    wait_key(second, WL_PROGRAMMED, 40000, ok);
+    if (!ok) return;
+    if (!ref_model.wls[second].prog_done) begin
+      fail($sformatf("%s: %s reached %s without a program status from the FIC", early_name(ch), key_name(second), ref_model.wls[second].state.name()));
+      return;
+    end
+    program_at = ref_model.wls[second].prog_cyc;
+    if (verify_kind) begin
+      queue_status(ch, 13, 1, 1, program_at + l - 2, 0);
+      queue_status(ch, 13, 1, 1, program_at + l - 1, 0);
+    end
+    expect_offer(verify_offer, second, program_at + l, 1);
+    wait_key(second, WL_DONE, 4000, ok);
+    if (!ok) return;
+    $display("%s: cycle %0d %s released with codes%s after %s statuses with the fail bit 2 and 1 cycles before the first offer of its %s",
+             early_name(ch), cyc, key_name(second), release_codes(second), kind_name(verify_kind, 0), kind_name(verify_kind, 1));
+  endtask
+
+  // Statuses around the first offer of a program-confirm or read-verify, on
+  // every channel, with the FIC holding each wordline's last program-setup
+  // until a planned cycle
+  int channels_running = 0;
+
+  task automatic test_early_status();
+    logic [31:0] value;
+    logic [31:0] fails [4];
+    phase = "early_status";
+    max_cycles = phase_start + 70000;
+    clear_port_records();
+    knob.prog_min = 300;
+    knob.prog_max = 500;
+    knob.verify_min = 100;
+    knob.verify_max = 200;
+
+    // CHn_FAILS as the phase begins
+    for (int c = 0; c < 4; c++) reg_read(reg_addr(REG_CH_FAILS, c), fails[c]);
+
+    for (int c = 0; c < 4; c++) begin
+      channels_running++;
+      fork
+        automatic int ch = c;
+        begin
+          early_status_channel(ch);
+          channels_running--;
+        end
+      join_none
+    end
+    while (channels_running > 0) @(posedge clk);
+
+    wait_released(20000, "early_status");
+    snapshot_wait();
+    for (int c = 0; c < 4; c++) begin
+      reg_read(reg_addr(REG_CH_FAILS, c), value);
+      if (value != fails[c] + 1)
+        fail($sformatf("early_status: CH%0d_FAILS reads %0d, expected %0d for the third wordline, whose read-verify took the failing status",
+                       c, value, fails[c] + 1));
+    end
+  endtask
+
+  // rst_n alone ahead of the next phase of a run, with a lone TLC bit-page 3
+  // offered in its first cycle. The phase starts once that reject is back and
+  // the registers show a snapshot taken after the reset.
+  task automatic next_phase(string name);
+    phase_start = cyc;
+    default_knobs();
+    $display("%s: cycle %0d rst_n alone ahead of %s", test, cyc, name);
+    rst_assert();
+    for (int c = 0; c < 4; c++) lane_q[c].push_back(make_desc(c, 2, 71, 0, 3, 0, 1));
+    push_lanes();
+    rst_release();
+    wait_until_quiet();
+    snapshot_wait();
+  endtask
+
   initial begin : main
     int seed;
     seed = 1;
     void'($value$plusargs("test=%s", test));
+    phase = test;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     seed_rng(seed);
@@ -2518,11 +2948,24 @@ module osp_tb;
       "rejects": test_rejects();
       "random": test_random(seed);
       "slots": test_slots();
-      "faults": test_faults();
+      // The FTL faults, then early_status and release_hold, each after rst_n
+      // alone. release_hold goes last because a block that fails it can
+      // reach the bench's stop at 30 errors before early_status has run.
+      "faults": begin
+        test_faults();
+        idle_checks();
+        next_phase("early_status");
+        test_early_status();
+        idle_checks();
+        next_phase("release_hold");
+        test_release_hold();
+      end
       "config_resets": test_config_resets();
       "config_window": test_config_window();
       "planes": test_planes();
       "load_pending": test_load_pending();
+      "release_hold": test_release_hold();
+      "early_status": test_early_status();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();

@@ -49,15 +49,29 @@ module osp_chan_planes
   logic [15:0][ENTRY_BITS-1:0]       entry;
   logic [3:0]                        status_die_plane;
   logic [15:0]                       status_one;
+  logic [15:0]                       issued;
   logic [15:0]                       verifying;
   logic [15:0]                       programming;
   logic                              program_hit;
   logic [ENTRY_BITS-1:0]             status_entry;
   logic                              gated_clk;
 
+  // A die-plane moves to programming or verifying at the edge that loads its
+  // command into the ch_cmd register, which is also the edge at which the pin
+  // register samples a status from the cycle before the command was offered.
+  // For one cycle after that edge a status for the die-plane is ignored.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued <= '0;
+    end else begin
+      issued <= (confirm ? 16'd1 << confirm_die_plane : '0)
+              | (verify ? 16'd1 << verify_die_plane : '0);
+    end
+  end
+
   // status decode
   assign status_die_plane = {status[STS_DIE_LSB +: 3], status[STS_PLANE_BIT]};
-  assign status_one = status_valid ? 16'd1 << status_die_plane : '0;
+  assign status_one = status_valid ? (16'd1 << status_die_plane) & ~issued : '0;
 
   always_comb begin
     status_entry = '0;

@@ -133,10 +133,12 @@ module moshi_osp
   logic             ret_free_reject;
   logic             release_valid;
   logic             release_ready;
-  logic [21:0]      release_data;
-  logic [21:0]      release_pin_data;
+  logic [27:0]      release_data;
+  logic [27:0]      release_pin_data;
   logic             reject_taken;
-  logic [1:0]       reject_taken_channel;
+  logic             entry_taken;
+  logic [1:0]       taken_channel;
+  logic [4:0]       taken_entry;
   logic [3:0]       count_program;
   logic [3:0]       count_reject;
   logic [3:0]       count_fail;
@@ -276,13 +278,15 @@ module moshi_osp
     .release_ready        (release_ready),
     .release_data         (release_data),
     .reject_taken         (reject_taken),
-    .reject_taken_channel (reject_taken_channel),
+    .entry_taken          (entry_taken),
+    .taken_channel        (taken_channel),
+    .taken_entry          (taken_entry),
     .count_program        (count_program),
     .count_reject         (count_reject),
     .count_fail           (count_fail)
   );
 
-  osp_skid #(.WIDTH(22)) u_release_pins (
+  osp_skid #(.WIDTH(28)) u_release_pins (
     .clk       (clk),
     .reset     (reset_score),
     .in_valid  (release_valid),
@@ -293,20 +297,24 @@ module moshi_osp
     .out_data  (release_pin_data)
   );
 
-  assign rel_data = {10'd0, release_pin_data};
+  assign rel_data = {10'd0, release_pin_data[21:0]};
 
-  // A reject's credit returns once its word is taken at rel_, so the partition
-  // never has more than two rejects unreleased.
+  // A reject's credit and an entry return once the word is taken at rel_, so
+  // the partition never has more than two rejects unreleased, and keeps an
+  // entry's tag until its last word has left.
   always_ff @(posedge clk) begin
     if (reset_score) begin
       reject_taken <= 1'b0;
+      entry_taken <= 1'b0;
     end else begin
       reject_taken <= rel_valid && rel_ready && release_pin_data[21:20] == REL_REJECT;
+      entry_taken <= rel_valid && rel_ready && release_pin_data[27];
     end
   end
 
   always_ff @(posedge clk) begin
-    reject_taken_channel <= release_pin_data[19:18];
+    taken_channel <= release_pin_data[19:18];
+    taken_entry <= release_pin_data[26:22];
   end
 
   // configuration and status

@@ -1,9 +1,9 @@
 // Retention scoreboard: the handles of each programmed wordline in one 128x64 SRAM at
 // {channel, entry}, and valid, QLC, later, verified and failed flags in flops. An entry with
-// valid, later and verified set is read and released as one word per bit-page, then returned
-// to its partition, while rejects skip the SRAM and go out as single words. A later or verified
-// event in the event register is looked up in the same cycle as the flags, so the SRAM read
-// can follow it at once.
+// valid, later and verified set is read and released as one word per bit-page, and returned
+// to its partition once its last word has been taken at rel_, while rejects skip the SRAM and
+// go out as single words. A later or verified event in the event register is looked up in the
+// same cycle as the flags, so the SRAM read can follow it at once.
 module osp_scoreboard
   import osp_pkg::*;
 (
@@ -22,14 +22,17 @@ module osp_scoreboard
   output logic [4:0]       ret_free_entry,
   output logic             ret_free_reject,
 
-  // release words, bits 21:0, to the pin skid register
+  // release words to the pin skid register: bits 21:0 for rel_data, and the
+  // entry with a flag on its last word
   output logic             release_valid,
   input  logic             release_ready,
-  output logic [21:0]      release_data,
+  output logic [27:0]      release_data,
 
-  // a reject word taken at rel_, from the pin register
+  // a reject word or an entry's last word taken at rel_, from the pin register
   input  logic             reject_taken,
-  input  logic [1:0]       reject_taken_channel,
+  input  logic             entry_taken,
+  input  logic [1:0]       taken_channel,
+  input  logic [4:0]       taken_entry,
 
   // counter events
   output logic [3:0]       count_program,
@@ -95,6 +98,7 @@ module osp_scoreboard
   logic                        engine_qlc;
   logic                        engine_fail;
   logic                        push;
+  logic                        engine_last;
   logic                        done;
   logic [15:0]                 word_handle;
   logic [1:0]                  word_code;
@@ -107,7 +111,6 @@ module osp_scoreboard
   logic [3:0]                  credit_waiting;
   logic [1:0]                  credit_channel;
   logic                        credit_send;
-  logic                        entry_done;
   logic [3:0]                  free_valid_q;
   logic [4:0]                  free_entry_q;
   logic                        free_reject_q;
@@ -358,7 +361,8 @@ module osp_scoreboard
   assign engine_qlc = flag_qlc[engine_channel][engine_entry];
   assign engine_fail = flag_failed[engine_channel][engine_entry];
   assign push = busy && release_ready;
-  assign done = push && (engine_reject || engine_page == (engine_qlc ? 2'd3 : 2'd2));
+  assign engine_last = engine_reject || engine_page == (engine_qlc ? 2'd3 : 2'd2);
+  assign done = push && engine_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -405,7 +409,8 @@ module osp_scoreboard
   end
 
   assign release_valid = busy;
-  assign release_data = {word_code, engine_channel, engine_page, word_handle};
+  assign release_data = {engine_last && !engine_reject, engine_entry,
+                         word_code, engine_channel, engine_page, word_handle};
 
   // Reject credits wait here from the cycle their word is taken at rel_ until the
   // shared return bus is free, since an entry return may use it in the same cycle.
@@ -415,7 +420,7 @@ module osp_scoreboard
         credit_count[n] <= 2'd0;
       end else begin
         credit_count[n] <= credit_count[n]
-                         + 2'(reject_taken && reject_taken_channel == 2'(n))
+                         + 2'(reject_taken && taken_channel == 2'(n))
                          - 2'(credit_send && credit_channel == 2'(n));
       end
     end
@@ -431,18 +436,19 @@ module osp_scoreboard
     end
   end
 
-  assign entry_done = done && !engine_reject;
-  assign credit_send = |credit_waiting && !entry_done;
+  assign credit_send = |credit_waiting && !entry_taken;
 
-  // entry or reject credit back to the partition
+  // Entry or reject credit back to the partition. An entry goes back only when
+  // its last word has been taken at rel_, so that until then its tag stays in
+  // the partition's retention lookup, which rejects a late copy of a bit-page.
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid_q <= '0;
       free_entry_q <= '0;
       free_reject_q <= 1'b0;
-    end else if (entry_done) begin
-      free_valid_q <= 4'b0001 << engine_channel;
-      free_entry_q <= engine_entry;
+    end else if (entry_taken) begin
+      free_valid_q <= 4'b0001 << taken_channel;
+      free_entry_q <= taken_entry;
       free_reject_q <= 1'b0;
     end else if (credit_send) begin
       free_valid_q <= 4'b0001 << credit_channel;

@@ -1,6 +1,7 @@
 // Status and event counters on the clk side, and their snapshot for the APB registers.
 // A rising synchronized request captures every field into holding registers, which then
 // stay still until the next request. The acknowledge follows one cycle after the capture.
+// A request that is still high when rst_n ends is acknowledged without a second capture.
 module osp_status
   import osp_pkg::*;
 (
@@ -39,6 +40,7 @@ module osp_status
   logic [3:0][31:0] programs;
   logic             request_sync;
   logic             request_seen;
+  logic             armed;
   logic             acknowledge_q;
   logic             capture;
   logic             holding_clk;
@@ -86,23 +88,28 @@ module osp_status
     assign programs[n] = program_count;
   end
 
-  // snapshot handshake
+  // The synchronizer is left out of reset, and a capture waits for the request
+  // to have been seen low since rst_n ended. A request still high then may have
+  // had its capture, with the pclk side copying the holding registers, so it is
+  // acknowledged without one and its copy holds the last capture before rst_n.
   osp_sync2 u_request_sync (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );
 
-  assign capture = request_sync && !request_seen;
+  assign capture = request_sync && !request_seen && armed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_seen <= 1'b0;
       acknowledge_q <= 1'b0;
+      armed <= 1'b0;
     end else begin
       request_seen <= request_sync;
       acknowledge_q <= request_seen && request_sync;
+      armed <= armed || !request_sync;
     end
   end
 
