@@ -33,7 +33,7 @@ CHECK_FILES_moshi_osp = $(CHECK_NETLIST_moshi_osp) $(CHECK_NETLIST_osp_chan)
 CHECK_PARTITION_osp_chan =
 CHECK_PARTITION_moshi_osp = --partition osp_chan=$(CHECK_CHAINS_osp_chan)
 
-.PHONY: scan-shift-osp_chan scan-shift-moshi_osp test-scan-shift \
+.PHONY: scan-shift-osp_chan scan-shift-moshi_osp test-scan-shift test-snapshot-reset \
   reset-check-rtl reset-check-osp_chan reset-check-moshi_osp test-reset-check
 
 # $(call check_sim,OUT,HARNESS,FILES): the simulation's log and exit code
@@ -138,5 +138,26 @@ test-reset-check: $(LVT_CELL_MODELS)
 	  echo "test-reset-check: FAIL, the check passed a flop without reset"; exit 1; fi
 	$(call expect_lines,$(RESET_TEST)/case.log,expect,$(RESET_TEST)/cut/reset_check.rpt,test-reset-check)
 	@echo "test-reset-check: pass, the flop without reset behind $(RESET_TEST_PORT) is refused"
+
+# Snapshot handshake across rst_n pulses: the APB, configuration and status
+# units alone, at the clock periods of design.json. SNAPSHOT_RTL may name
+# another rtl/ folder, such as an earlier release's, to see the bench fail.
+SNAPSHOT_RTL ?= rtl
+SNAPSHOT_OUT := $(CHECKS)/snapshot_reset
+SNAPSHOT_UNITS := osp_pkg.sv common/osp_clock_gate.sv common/osp_reset_sync.sv common/osp_sync2.sv \
+  top/osp_apb.sv top/osp_config.sv top/osp_status.sv
+CLOCK_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][$(1)]['period_ns'])")
+
+test-snapshot-reset:
+	@mkdir -p $(SNAPSHOT_OUT)
+	$(POPPY_SIM) --timescale 1ns/1ps --threads 1 --top osp_snapshot_tb -I$(SNAPSHOT_RTL) \
+	  $(addprefix $(SNAPSHOT_RTL)/,$(SNAPSHOT_UNITS)) tb/osp_snapshot_tb.sv \
+	  +period_ns=$(call CLOCK_PERIOD,0) +pclk_ns=$(call CLOCK_PERIOD,1) > $(SNAPSHOT_OUT)/sim.log 2>&1; \
+	  echo $$? > $(SNAPSHOT_OUT)/sim.exit
+	@grep "^snapshot: \|^BENCH FAIL: " $(SNAPSHOT_OUT)/sim.log | head -16
+	@if [ "$$(cat $(SNAPSHOT_OUT)/sim.exit)" != 0 ] || ! grep -q "^BENCH PASS" $(SNAPSHOT_OUT)/sim.log \
+	    || grep -q "BENCH FAIL" $(SNAPSHOT_OUT)/sim.log; then \
+	  echo "test-snapshot-reset: FAIL, see $(SNAPSHOT_OUT)/sim.log"; exit 1; fi
+	@echo "test-snapshot-reset: pass, at most one capture for each snapshot request across rst_n"
 
 .DEFAULT_GOAL := $(SIM_GOAL_BEFORE)
