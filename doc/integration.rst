@@ -120,8 +120,11 @@ and acknowledge, and is bounded by a ``set_max_delay`` of one ``clk``
 period (1.111 ns) with no hold check. Both clocks carry 38 ps of setup and
 8 ps of hold uncertainty, and cell and net delays carry 5% OCV. The ``clk``
 period comes from the NAND bus (3,600 MT/s at four bytes a cycle), and a
-slower ``clk`` loses channel bandwidth. The constraints take 1.111 ns, the
-period of 900 MHz cut to the picosecond.
+slower ``clk`` loses channel bandwidth. The four channels keep that rate at
+once only with a buffer manager that answers data requests in request
+order or round-robin over the channels (interface specification, Data
+requests and beats). The constraints take 1.111 ns, the period of 900 MHz
+cut to the picosecond.
 
 The Liberty model of the block is written from the routed block with its
 clock trees propagated, one corner per session, in the same way as the
@@ -146,8 +149,9 @@ Resets
 reset        domain    what it does alone
 ===========  ========  ==============================================================
 ``rst_n``    ``clk``   drops all work in flight (queued descriptors, slots, staged
-                       data, retention entries) with no release. The buffer
-                       manager and the four FICs must be reset with it.
+                       data, retention entries) with no release, and clears the
+                       counters and status fields. The buffer manager and the
+                       four FICs must be reset with it.
 ``presetn``  ``pclk``  resets the APB registers. Traffic goes on, and every
                        channel loads the reset value 0x3 at its next wordline
                        boundary, as ``CHn_CFG`` then reads.
@@ -156,14 +160,16 @@ reset        domain    what it does alone
 Both resets are active low, asynchronous at the pins, and pass through a
 two-flop synchronizer of their own domain. Every register has a synchronous
 reset because the ASAP7 scan flops have no asynchronous pin, so the clock
-must run while a reset is held. At power-up the testbench holds both resets
-from the start with both clocks running and releases ``rst_n`` first, and
-the interface specification sets no order. After either reset, and once
-the loads in flight have completed, each channel runs with the value that
-its ``CHn_CFG`` reads, so a write made during or just before a reset is not
-lost. The cycles in which each domain is in
-reset, what its ports show meanwhile and the first access after it are
-given in the interface specification, section Resets.
+must run while a reset is held, and each pin must stay low for at least two
+cycles of its clock. At power-up the testbench holds both resets from the
+start with both clocks running and releases ``rst_n`` first, and the
+interface specification sets no order. After either reset, and once the
+loads in flight have completed, each channel runs with the value that its
+``CHn_CFG`` reads, so a write made during or just before a reset is not
+lost. From then on ``pclk`` may be stopped without holding up traffic, and
+the status registers keep their last snapshot while it is. The cycles in
+which each domain is in reset, what its ports show meanwhile and the first
+access after it are given in the interface specification, section Resets.
 
 In scan shift (``test_mode`` at 1) both synchronizers are bypassed, and the
 tester drives each reset in step with its clock.

@@ -214,18 +214,18 @@ outcome given here.
 A bit-page sent twice, in two descriptors with different handles, is
 rejected when it arrives second, whichever of the two the FTL meant. While
 the wordline is in its slot, the second one hits a bit-page that is already
-set. Once the wordline's program has started, the second one misses every
+set. Once the wordline has left its slot, the second one misses every
 slot, but its tag is held for retention, so it is rejected too (see
-Rejects). A wordline is held for retention from its first program-setup
-until the last release word of the wordline has been posted. The wordline
-is programmed and released with the handle that arrived first. For example,
-if a second bit-page 0 arrives before the intended one and completes the
-wordline, the wordline programs with the second one's data, and the intended
-handle is released with the reject code and counted in ``CHn_REJECTS``. A
-bit-page sent after its wordline has been released is taken as the start of
-a new wordline, which never completes. For the same reason a block may be
-written again, after its erase, only once every wordline of it has been
-released.
+Rejects). A wordline is held for retention from the start of its program
+(see Slots and records) until its last release word has been taken at
+``rel_``. The wordline is programmed and released with the handle that
+arrived first. For example, if a second bit-page 0 arrives before the
+intended one and completes the wordline, the wordline programs with the
+second one's data, and the intended handle is released with the reject code
+and counted in ``CHn_REJECTS``. A bit-page sent after its wordline has been
+released is taken as the start of a new wordline, which never completes.
+For the same reason a block may be written again, after its erase, only
+once every wordline of it has been released.
 
 A bit-page with the wrong cell mode that reaches an empty slot first sets
 the slot's mode. The correct bit-pages of that wordline then hit the slot
@@ -280,9 +280,9 @@ program-confirm. On the data port each program-setup has exactly 4,096 words
 (16 KiB), in the order of the setups, with ``chN_dat_last`` on the last word
 of each page. Data words of a page may start before or after its setup has
 been taken; the FIC pairs the k-th page of data with the k-th program-setup.
-The command port may run ahead of the data port by at most eight
-program-setups. A read-verify has no data. Read-verify commands of other die-planes may
-come between the commands of one program.
+At most eight program-setups are offered at any time whose page's last
+data word has not yet been taken. A read-verify has no data. Read-verify
+commands of other die-planes may come between the commands of one program.
 
 The FIC executes a die-plane's operations in command order. For every
 program-confirm it later returns one program status, and for every
@@ -335,8 +335,12 @@ verify returns. A failed verify releases with the fail code. Each handle
 that was accepted is released exactly once, by a program release or a
 reject.
 
-A wordline 0 (the first of a new block) is sent to the FIC only while fewer
-than 31 of the channel's 32 retention entries wait for a successor.
+A wordline 0 (the first of a new block) is started only while fewer than
+31 of the channel's 32 retention entries wait for a successor. An entry
+waits for a successor from its program status until the program status of
+the next wordline of its block. A wordline 0 without the ``last`` flag
+counts from the start of its program, and a wordline with ``last`` never
+waits.
 
 Release word
 ------------
@@ -375,14 +379,18 @@ the records and its predecessor); it then opens none. Otherwise it is
 deferred like any other miss.
 
 A rejected descriptor changes no slot. Its handle is released once, with the
-reject code, and ``CHn_REJECTS`` counts it. Rejects of one channel are
-released in arrival order; their order against other releases is free. A
-partition keeps at most two rejects in flight. A descriptor that would be
-rejected while two are unreleased is neither accepted nor deferred until a
-reject word of its channel has been taken at ``rel_`` and its credit has
-returned, a few cycles later. It is then accepted and rejected, so no later
-descriptor of the channel can overtake it. The gather makes one offer at a
-time, so no channel is offered a descriptor meanwhile.
+reject code. ``CHn_REJECTS`` counts it when it is rejected, before its
+release word. Rejects of one channel are released in the order in which the
+partition rejects them. A descriptor that was deferred is rejected only at a
+later offer (for example a TLC bit-page 3 that could not open a slot when it
+was first offered), so this order can differ from arrival order. Their order
+against other releases is free. A partition keeps at most two rejects in
+flight. A descriptor that would be rejected while two are unreleased is
+neither accepted nor deferred until a reject word of its channel has been
+taken at ``rel_`` and its credit has returned, a few cycles later. It is
+then accepted and rejected, so no later descriptor of the channel can
+overtake it. The gather makes one offer at a time, so no channel is offered
+a descriptor meanwhile.
 
 Data requests and beats
 -----------------------
@@ -405,21 +413,28 @@ The buffer manager answers each request with exactly 64 beats of 128 bits on
 ``din_``, with ``din_chan`` set to the request's channel and ``din_last`` on
 the 64th beat. Bits 31:0 of a beat are the first data word of the four that
 it carries. For one channel, chunks return in request order and their beats
-in order. Beats for different channels may interleave in any way.
+in order. Beats for different channels may interleave in any way. Any order
+is carried correctly, but all four channels keep the full rate at once
+only when the requests are answered in the order in which they were taken,
+or round-robin over the channels that have a request waiting (by beat or by
+chunk). Another order can leave idle cycles on ``chN_dat``.
 
 A channel requests a chunk only when its 8 KiB staging buffer has room for
 it, so ``din_ready`` stays 1 outside reset. A channel requests the chunks of
-its pages in the order in which the pages are programmed. The top merges the
-four request streams round-robin, one request per cycle.
+its pages in the order in which the pages are programmed, and the chunks of
+a page only after the page's program-setup has been offered. The top merges
+the four request streams round-robin, one request per cycle.
 
 Descriptor gather
 -----------------
 
 The gather takes at most one descriptor every two cycles, and keeps up to 64
 descriptors per channel. A descriptor for a channel whose queue is full
-waits at ``desc_`` and holds ``desc_ready`` low for every channel. Because
-``desc_ready`` comes from a flop, up to two more descriptors can be taken
-after a queue fills; they wait inside the gather, and none is lost. Queued
+waits at ``desc_`` and holds ``desc_ready`` low for every channel.
+Descriptors for the other channels are taken until one for the full channel
+arrives. Because ``desc_ready`` comes from a flop, up to two more
+descriptors can be taken after a queue fills; they wait inside the gather,
+and none is lost. Queued
 descriptors of a channel are offered to its partition oldest first. A
 deferred descriptor stays queued, marked, and is not offered again until the
 partition reports a change that may let it in (a slot or records freed, a
@@ -445,8 +460,12 @@ descriptor is compared with every slot's tag in one cycle:
 
 A slot whose bit-pages are all set is complete. Complete wordlines are
 programmed round-robin over the die-planes that are idle, subject to the
-program order above. When a wordline's program-setups are issued, its slot
-and records are freed.
+program order above. The partition starts a wordline when it allocates the
+wordline's retention entry, a few cycles after the wordline is complete and
+may program. That is before its first program-setup is offered, and the
+setup can then wait for ``chN_cmd_ready`` or for the limit of eight
+setups for as long as either holds it. The slot and records of a wordline
+are freed in the cycle in which its last program-setup is first offered.
 
 Configuration and status registers
 ----------------------------------
@@ -480,9 +499,11 @@ nothing. N is the channel, 0 to 3.
      - ``CHn_STATUS``
      - RO
      - 0x18000000
-     - [6:0] queued descriptors, [13:7] of them deferred, [14] queue full
-       with all deferred (stall), [20:15] open slots, [26:21] retention
-       entries in use, [27] load pending, [31:28] revision (0x1)
+     - [6:0] descriptors in the channel's queue, at most 64 (the two that
+       can wait inside the gather are not counted), [13:7] of them
+       deferred, [14] queue full with all deferred (stall), [20:15] open
+       slots, [26:21] retention entries in use (wordlines held for
+       retention), [27] load pending, [31:28] revision (0x1)
    * - 0x030 + 4N
      - ``CHn_REJECTS``
      - RO
@@ -497,23 +518,32 @@ nothing. N is the channel, 0 to 3.
      - ``CHn_PROGRAMS``
      - RO
      - 0
-     - program-confirms issued, 32-bit, wraps
+     - wordline programs started, 32-bit, wraps (equal to the
+       program-confirms issued when no wordline is between its start and
+       its confirm)
 
 ``enable`` = 0 makes the partition defer every descriptor and start no new
 wordline. Programs, verifies and releases already under way complete.
 ``verify enable`` = 0 skips the read-verify: the wordline is released with
 the pass code (or the fail code after a failed program) when it would have
-been verified.
+been verified. Whether a wordline is verified is decided by the verify
+enable in force when its read-verify would be issued.
 
 A write to ``CHn_CFG`` is carried to the ``clk`` domain by one synchronized
 request and acknowledge, and is loaded into the channel's own ``clk``
 registers only while the channel is between wordlines: from the cycle in
 which it offers a wordline's confirm on ``chN_cmd``, taken by the FIC or
-not, until it offers the next wordline's first program-setup. Writes of one channel that come before the request of the
-first has started are carried by one request with the newest value, so the
-earlier value is never loaded. A write that comes after that request has
-started is loaded after the earlier one, so the channel can run with the
-earlier value for a few cycles first.
+not, until it starts the next wordline. For example, with three complete
+QLC wordlines on three die-planes and ``chN_dat_ready`` held at 0, the
+command port stops after two confirms, because the third wordline has
+started and its first setup waits for the limit of eight. A ``CHn_CFG``
+write made then lands only after the third wordline's confirm.
+
+Writes of one channel that come before the request of the first has started
+are carried by one request with the newest value, so the earlier value is
+never loaded. A write that comes after that request has started is loaded
+after the earlier one, so the channel can run with the earlier value for a
+few cycles first.
 
 Outside reset, once the loads in flight have completed, every channel runs
 with exactly the value that its ``CHn_CFG`` reads. This holds after any
@@ -593,16 +623,24 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized by
-two flops in their own domain. Every control register has a synchronous
-reset, and data registers that a valid qualifies have none. A domain is in
-reset from at most four of its clock cycles after its pin falls until at
-least two cycles after the pin rises. While ``clk`` logic is in reset,
+two flops in their own domain. Each reset pin must be held low for at least
+two cycles of its clock. Every control register has a synchronous reset, and
+data registers that a valid qualifies have none. A domain is in reset from
+at most four of its clock cycles after its pin falls until two to four
+cycles after the pin rises, or five where the rise meets a clock edge.
+``desc_ready`` and ``din_ready`` rise at the fourth ``clk`` edge after the
+pin rises, and ``apb_pready`` at the third ``pclk`` edge, each one edge
+later where the rise meets an edge. While ``clk`` logic is in reset,
 ``desc_ready``, ``din_ready``, ``din_req_valid``, ``rel_valid``,
 ``chN_cmd_valid``, ``chN_dat_valid`` and ``chN_dat_last`` are 0. While
 ``pclk`` logic is in reset, ``apb_pready`` is 0.
 
 ``rst_n`` alone abandons all work in flight: queued descriptors, slots,
-staged data and retention entries are dropped with no release. The buffer
+staged data and retention entries are dropped with no release. It also
+clears ``CHn_REJECTS``, ``CHn_FAILS``, ``CHn_PROGRAMS`` and ``CHn_STATUS``
+[26:0], and reads show this from the first snapshot captured after the
+reset. Until then reads return values captured before the reset, also from
+a snapshot that was still in flight when the reset ended. The buffer
 manager and the four FICs must be reset with ``rst_n``: the buffer manager
 sends no beat of an earlier request afterwards, and each FIC drops partial
 pages and returns no status for commands taken before the reset. The
@@ -616,10 +654,11 @@ where both resets were asserted). Descriptors sent meanwhile stay queued
 in order and are not offered to the channel before its load, so
 ``CHn_STATUS`` counts them as queued and not as deferred. The ``pclk``
 domain must therefore be running and out of reset for any channel to take
-a descriptor after ``rst_n``. A channel whose ``CHn_CFG`` reads 0 stays
-disabled throughout. A write that was in
-flight when ``rst_n`` fell is not lost, since the value that is loaded
-again is the one that ``CHn_CFG`` holds.
+a descriptor after ``rst_n``. Once every load has landed, traffic does not
+need ``pclk``, and while it is stopped the status registers keep their last
+snapshot. A channel whose ``CHn_CFG`` reads 0 stays disabled throughout. A
+write that was in flight when ``rst_n`` fell is not lost, since the value
+that is loaded again is the one that ``CHn_CFG`` holds.
 
 The ``pclk`` side learns of ``rst_n`` only through the reload request and
 its synchronizer. A read of ``CHn_STATUS`` that starts 5 ``clk`` cycles

@@ -131,7 +131,9 @@ failed. Each partition allocates its own 32 entries and keeps their tags, so
 it can check predecessors and program order without asking the top. An entry
 is free, waiting for the next wordline of its block to program, or waiting
 for its verify. When both have happened, the top posts one release word per
-bit-page on ``rel_`` and returns the entry to the partition. A failed
+bit-page on ``rel_``, and returns the entry to the partition once the last
+of them has been taken there. Until then the entry's tag stays in the
+partition's retention lookup, which rejects a late duplicate. A failed
 program or verify releases with the fail code, so the buffer manager can
 program the data elsewhere.
 
@@ -395,7 +397,8 @@ rest.
    * - ``ret_free_valid``, ``ret_free_entry``
      - in
      - 1, 5
-     - an entry comes back after its release words have been posted
+     - an entry comes back once its last release word has been taken at
+       ``rel_``
    * - ``ret_free_reject``
      - in
      - 1
@@ -431,7 +434,7 @@ rest.
      - ``ret_data``
    * - ``RET_WRITE_TLC``, ``RET_WRITE_QLC``
      - 1, 2
-     - the program-setups of the wordline are issued
+     - the wordline has started, before its first program-setup
      - the four handles, 16 bits each
    * - ``RET_PROGRAMMED``
      - 3
@@ -719,7 +722,12 @@ holds the block to 4,096 cycles a page.
 each. With all four channels streaming, ``din_`` must take a beat in nearly
 every cycle and cannot refuse one. A partition therefore requests a chunk
 only when its staging has room for all 64 beats, and ``din_ready`` stays 1
-outside reset.
+outside reset. Because ``din_`` has no spare rate either, the four channels
+hold 4,096 cycles a page at once only when the buffer manager shares it
+evenly. It must answer the requests in the order in which it took them, or
+round-robin over the channels that have a request waiting, by beat or by
+chunk. Any other order is carried correctly but can leave idle cycles on
+``ch_dat``.
 
 The staging banks must accept those beats while feeding ``ch_dat`` without
 a gap (DR-7). Suppose the buffer manager sends one channel a chunk as a
@@ -735,7 +743,8 @@ matched ``din_`` rate cannot win back.
 
 The ring also hides the latency of the buffer manager. 8 KiB is 2,048
 cycles of ``ch_dat``, so an answer to a chunk request can take over a
-thousand cycles without a gap on the channel (estimate).
+thousand cycles without a gap on the channel (estimate), as long as the
+requests are answered in one of the orders above.
 
 The gather SRAM is single-ported, so the write of an arriving descriptor and
 the read of one to offer take turns, and ``desc_`` takes at most one
