@@ -137,7 +137,7 @@ reason = "acknowledge of the snapshot request"
 [[crossing]]
 scheme = "qualified"
 from = ["u_status.snapshot_status*", "u_status.snapshot_rejects*", "u_status.snapshot_fails*", "u_status.snapshot_programs*"]
-reason = "holding registers stay still from their capture until the next request, and the pclk copy is clocked only through a gate that the synchronized acknowledge opens"
+reason = "holding registers stay still from their capture until the next request, also across rst_n alone, whose end leaves a request still high acknowledged without a capture; the pclk copy is clocked only through a gate that the synchronized acknowledge opens"
 
 # load pending flags, clk to pclk
 [[crossing]]
