@@ -300,9 +300,11 @@ handoff: $(HANDOFF)/MANIFEST.txt
 	@head -5 $(HANDOFF)/MANIFEST.txt
 
 # Checks of the hand-off: the top's timing model in its wrapper under the
-# boundary SDC against the sign-off run's port slack at SS and FF, and each
-# LEF abstract against its netlist, DEF and the pin order. Every step runs
-# even after a failure, and the target fails after the last one.
+# boundary SDC against the port slack of the sign-off run at SS and FF (for
+# inputs, of the routed top timed with that run's constraints and
+# parasitics), and each LEF abstract against its netlist, DEF and the pin
+# order. Every step runs even after a failure, and the target fails after
+# the last one.
 check-handoff: $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_CHECK)
 	@failed=0; \
@@ -310,9 +312,15 @@ check-handoff: $(HANDOFF)/MANIFEST.txt
 	  BUILD_ROOT=$(HANDOFF_BUILD) LEVEL=moshi_osp CORNER=$$corner HANDOFF=$(HANDOFF) OUT=$(HANDOFF_CHECK)/model_ports_$$corner.tsv \
 	    $(LAYOUT_RUN) scripts/model_port_slack.tcl > $(HANDOFF_CHECK)/model_ports_$$corner.log 2>&1 \
 	    || { grep "model port slack" $(HANDOFF_CHECK)/model_ports_$$corner.log || tail -20 $(HANDOFF_CHECK)/model_ports_$$corner.log; failed=1; }; \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  BUILD_ROOT=$(HANDOFF_BUILD) LEVEL=moshi_osp STAGE=final CORNER=$$corner OUT=$(HANDOFF_CHECK)/design_ports_$$corner.tsv \
+	    SDC=$(TOP_SIGNOFF)/timing/func/$$upper/effective.sdc PARASITICS=$(TOP_SIGNOFF)/parasitics/$$upper.spef \
+	    $(LAYOUT_RUN) scripts/design_port_slack.tcl > $(HANDOFF_CHECK)/design_ports_$$corner.log 2>&1 \
+	    || { grep "design port slack" $(HANDOFF_CHECK)/design_ports_$$corner.log || tail -20 $(HANDOFF_CHECK)/design_ports_$$corner.log; failed=1; }; \
 	done; \
 	python3 scripts/handoff_timing.py --out $(HANDOFF_CHECK)/model_timing.txt \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/model_ports_$(corner).tsv \
+	    $(HANDOFF_CHECK)/design_ports_$(corner).tsv \
 	    $(TOP_SIGNOFF)/timing/func/$(shell echo $(corner) | tr a-z A-Z)/sta.tsv) || failed=1; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level LEF=$(HANDOFF)/lef/$$level.lef NETLIST=$(HANDOFF)/netlist/$$level.v DEF=$(HANDOFF_BUILD)/$$level/final.def \

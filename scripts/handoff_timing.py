@@ -1,6 +1,13 @@
 #!/usr/bin/env python3
 """Worst port slack of the top's timing model against its sign-off run, by port group.
 
+An output port ends its own path, so the sign-off run's list of each endpoint's
+worst path gives its worst slack. An input port can start only paths that are
+not the worst at their endpoints, and then appears there with a larger slack or
+not at all, so input groups are read against the routed top timed with the
+sign-off run's constraints and parasitics, which must not read above the
+sign-off run's list by more than the limit.
+
 Exits 1 where a group differs by more than the limit or is timed on one side only.
 """
 
@@ -36,7 +43,7 @@ def group_of(port, direction):
 
 
 def model_slacks(path):
-    """{group: [setup, hold, ports]} from the model's port table, in ps."""
+    """{group: [setup, hold, ports]} from a port table (the model's or the routed top's), in ps."""
     worst = {}
     for line in Path(path).read_text().splitlines():
         if line.startswith("#"):
@@ -87,24 +94,31 @@ def shown(value):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=3, action="append", required=True,
-                        metavar=("NAME", "MODEL_TABLE", "SIGNOFF_TSV"))
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("NAME", "MODEL_TABLE", "DESIGN_TABLE", "SIGNOFF_TSV"))
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference allowed, ps")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    lines = [f"{'corner':6} {'group':12} {'dir':6} {'ports':>5} "
-             f"{'setup model':>11} {'sign-off':>9} {'diff':>6}  {'hold model':>10} {'sign-off':>9} {'diff':>6}"]
+    lines = [f"{'corner':6} {'group':12} {'dir':6} {'ports':>5} {'ref':8} "
+             f"{'setup model':>11} {'ref':>7} {'diff':>6}  {'hold model':>10} {'ref':>7} {'diff':>6}"]
     problems = []
-    for corner, model_path, signoff_path in arguments.corner:
-        for path in (model_path, signoff_path):
+    for corner, model_path, design_path, signoff_path in arguments.corner:
+        for path in (model_path, design_path, signoff_path):
             if not Path(path).is_file():
                 sys.exit(f"handoff timing: cannot read {path}")
         model = model_slacks(model_path)
+        design = model_slacks(design_path)
         signoff = signoff_slacks(signoff_path)
         for index, (name, direction, _) in enumerate(GROUPS):
             setup, hold, ports = model.get(index, [None, None, 0])
-            reference = signoff.get(index, [None, None])
+            listed = signoff.get(index, [None, None])
+            if direction == "input":
+                source = "routed"
+                reference = design.get(index, [None, None, 0])[:2]
+            else:
+                source = "sign-off"
+                reference = listed
             cells = []
             for side, (ours, theirs) in enumerate(((setup, reference[0]), (hold, reference[1]))):
                 check = "setup" if side == 0 else "hold"
@@ -115,9 +129,12 @@ def main():
                 difference = ours - theirs
                 if abs(difference) > arguments.limit:
                     problems.append(f"{corner} {name} {direction} {check}: {difference:+.1f} ps")
+                if direction == "input" and listed[side] is not None and theirs - listed[side] > arguments.limit:
+                    problems.append(f"{corner} {name} {direction} {check}: the routed top reads "
+                                    f"{theirs - listed[side]:+.1f} ps above the sign-off run")
                 cells += [shown(ours), shown(theirs), f"{difference:+.1f}"]
-            lines.append(f"{corner:6} {name:12} {direction[:3]:6} {ports:>5} "
-                         f"{cells[0]:>11} {cells[1]:>9} {cells[2]:>6}  {cells[3]:>10} {cells[4]:>9} {cells[5]:>6}")
+            lines.append(f"{corner:6} {name:12} {direction[:3]:6} {ports:>5} {source:8} "
+                         f"{cells[0]:>11} {cells[1]:>7} {cells[2]:>6}  {cells[3]:>10} {cells[4]:>7} {cells[5]:>6}")
     verdict = "pass" if not problems else "FAIL, " + "; ".join(problems)
     count = len(arguments.corner)
     lines.append(f"handoff timing: {count} corner{'s' if count > 1 else ''}, limit {arguments.limit:g} ps, {verdict}")
