@@ -231,7 +231,7 @@ build/moshi_osp/1_synth.md5: $(PARTITION_LIB)
 
 # The release that main builds. An older release is built from its own
 # commit (README, Releases).
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 
 # Hand-off for chip integration
 # Views of the top are written from its final database with the parasitics
