@@ -11,7 +11,8 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 ``r08_handoff_views`` (the hand-off, H1), ``r09_closure`` (S22 to S25,
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
-F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), and ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade. S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
+F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade, and
+``r15_release_2_1`` (S62 to S66, F14, H13). S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
 and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
 S52, F11 and H10 the release run that names release 1.3 by ``619848e``
 (DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
@@ -1105,6 +1106,77 @@ and area).
      -
      -
      -
+     - 82,727 die
+
+   * - S62
+     - ``osp_chan``
+     - release 2.1 RTL at 1.111 ns, first routed build
+     - sign-off, timing groups alone, pass
+     - +73.1
+     - 0
+     - +11.5
+     - 
+     - 
+     - 12,999 die
+   * - S63
+     - ``moshi_osp``
+     - the same build
+     - sign-off, timing groups alone, pass
+     - +27.1
+     - 0
+     - +11.2
+     - 
+     - 
+     - 82,727 die
+   * - S64
+     - ``moshi_osp``
+     - the same build, before the bench's new phases
+     - sign-off, whole run without the partition's report; stopped in ``drc`` and ``mutants`` (``power`` and ``ir`` need that report)
+     - +27.1
+     - 0
+     - +11.2
+     - 
+     - 
+     - 82,727 die
+   * - S65
+     - ``osp_chan``
+     - the same layout, ``--record``
+     - sign-off, PASS (28 passed)
+     - +73.1
+     - 0
+     - +11.5
+     - 
+     - 0 judged
+     - 12,999 die
+   * - S66
+     - ``moshi_osp``
+     - the same layout, ``--record``
+     - sign-off, PASS (29 passed)
+     - +27.1
+     - 0
+     - +11.2
+     - 
+     - 0 judged
+     - 82,727 die
+   * - F14
+     - both, flat
+     - S65 and S66 parasitics
+     - flat timing, pass
+     - +26.6
+     - 0
+     - +11.2
+     - 
+     - 
+     - 
+   * - H13
+     - ``moshi_osp``
+     - views from S65 and S66, manifest of release 2.1 (modified work tree)
+     - hand-off and its checks, pass after the timing check's correction
+     - 
+     - 
+     - 
+     - 
+     - 
      - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,

@@ -16,19 +16,19 @@ moshi_osp,timed_endpoints,18394
 moshi_osp,wire_length_um,317626
 moshi_osp_900,bench_page_cycles,4096
 moshi_osp_900,bench_release_latency_cycles,5
-moshi_osp_900,cell_area_um2,3953.66
+moshi_osp_900,cell_area_um2,4028.44
 moshi_osp_900,core_area_um2,81418.3
 moshi_osp_900,die_area_um2,82727.2
 moshi_osp_900,excepted_endpoints,2106
 moshi_osp_900,exceptions,14
-moshi_osp_900,hold_slack_ns,0.011609
+moshi_osp_900,hold_slack_ns,0.01125
 moshi_osp_900,max_delays_ns,1.111
 moshi_osp_900,period_ns,1.111
-moshi_osp_900,power_mw,112.776
-moshi_osp_900,setup_slack_ns,0.056476
-moshi_osp_900,synth_cells,16055
-moshi_osp_900,timed_endpoints,18368
-moshi_osp_900,wire_length_um,321382
+moshi_osp_900,power_mw,113.015
+moshi_osp_900,setup_slack_ns,0.027055
+moshi_osp_900,synth_cells,16158
+moshi_osp_900,timed_endpoints,18444
+moshi_osp_900,wire_length_um,334040
 moshi_osp_load_pending,bench_page_cycles,4096
 moshi_osp_load_pending,bench_release_latency_cycles,5
 moshi_osp_load_pending,cell_area_um2,3810.16
@@ -60,15 +60,15 @@ osp_chan,timed_endpoints,21760
 osp_chan,wire_length_um,204380
 osp_chan_900,bench_page_cycles,4096
 osp_chan_900,bench_release_latency_cycles,5
-osp_chan_900,cell_area_um2,4225.77
+osp_chan_900,cell_area_um2,4217.88
 osp_chan_900,core_area_um2,12494.2
 osp_chan_900,die_area_um2,12999.2
 osp_chan_900,excepted_endpoints,8
 osp_chan_900,exceptions,6
-osp_chan_900,hold_slack_ns,0.010828
+osp_chan_900,hold_slack_ns,0.011534
 osp_chan_900,period_ns,1.111
-osp_chan_900,power_mw,24.8649
-osp_chan_900,setup_slack_ns,0.0819
-osp_chan_900,synth_cells,23523
-osp_chan_900,timed_endpoints,21752
-osp_chan_900,wire_length_um,204916
+osp_chan_900,power_mw,24.8527
+osp_chan_900,setup_slack_ns,0.07305
+osp_chan_900,synth_cells,23472
+osp_chan_900,timed_endpoints,21816
+osp_chan_900,wire_length_um,201924
