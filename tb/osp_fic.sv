@@ -156,6 +156,12 @@ module osp_fic
           loading = dp;
         end
         setups[dp]++;
+        // with setup_hold, the last setup of the wordline waits at the port
+        // until the bench clears cmd_limit
+        if (knob.setup_hold[CH] && setups[dp] == (c.qlc ? 4 : 3) - 1) begin
+          knob.cmd_limit[CH] = 1;
+          knob.cmd_takes[CH] = 0;
+        end
         setup_handle.push_back(c.handle);
         page_handle[CH].push_back(c.handle);
         if (setup_handle.size() - pages_started > 8)
@@ -294,8 +300,12 @@ module osp_fic
         if (cmd_pending) fail($sformatf("ch%0d command %h withdrawn before it was taken", CH, cmd_prev));
         cmd_pending = 0;
       end
-      // with cmd_limit set, ready stays low once cmd_takes more commands are taken
-      cmd_ready_q <= !knob.cmd_hold[CH] && !(knob.cmd_limit[CH] && knob.cmd_takes[CH] == 0)
+      // With cmd_limit set, ready stays low once cmd_takes more commands are
+      // taken. A read-verify that comes while setup_hold waits for the last
+      // setup is still taken, one cycle after its first offer.
+      cmd_ready_q <= !knob.cmd_hold[CH]
+                     && (!(knob.cmd_limit[CH] && knob.cmd_takes[CH] == 0)
+                         || (knob.setup_hold[CH] && cmd_pending && cmd_prev[47:44] == OP_READ_VERIFY))
                      && chance(knob.cmd_ready_pct[CH]);
 
       // data

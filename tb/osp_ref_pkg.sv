@@ -68,6 +68,7 @@ package osp_ref_pkg;
     bit cmd_hold [4];
     bit cmd_limit [4];
     int cmd_takes [4];
+    bit setup_hold [4];
     bit fail_even_starts;
     bit rel_stalls;
     bit wrong_status;

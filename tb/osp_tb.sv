@@ -848,6 +848,7 @@ module osp_tb;
     knob.rel_takes = 0;
     for (int c = 0; c < 4; c++) knob.cmd_hold[c] = 0;
     for (int c = 0; c < 4; c++) knob.cmd_limit[c] = 0;
+    for (int c = 0; c < 4; c++) knob.setup_hold[c] = 0;
     for (int c = 0; c < 4; c++) knob.verify_hold[c] = '0;
   endfunction
 
@@ -2174,59 +2175,6 @@ module osp_tb;
     end
   end
 
-  // One TLC wordline on each of the 16 die-planes of every channel, each the
-  // only and last wordline of its block, so that each is programmed at once
-  // and verified after its own program status. The die-planes are sent in a
-  // shuffled order on each channel. A die-plane that misses its status
-  // leaves its wordline in flight, so the run stops waiting well inside the
-  // stuck watchdog and names it.
-  task automatic test_planes();
-    int     order [16];
-    longint start;
-    bit     quiet = 0;
-    max_cycles = 260000;
-
-    for (int c = 0; c < 4; c++) begin
-      desc_t q [$];
-      foreach (order[i]) order[i] = i;
-      for (int i = 15; i > 0; i--) begin
-        int j = range(0, i);
-        int t = order[i];
-        order[i] = order[j];
-        order[j] = t;
-      end
-      foreach (order[i]) void'(build_wl(q, c, order[i], 1500 + 16 * c + order[i], 0, 0, 1, 1, 0));
-      foreach (q[i]) lane_q[c].push_back(q[i]);
-    end
-    push_lanes();
-
-    start = cyc;
-    while (!quiet && cyc - last_progress < STUCK_CYCLES / 2) begin
-      @(posedge clk);
-      quiet = ref_model.outstanding == 0 && ftl_q.size() == 0 && !ftl_busy && bm_idle;
-      for (int c = 0; c < 4; c++) if (!fic_idle[c]) quiet = 0;
-    end
-    $display("planes: cycle %0d, %0d cycles after the first descriptor, %0d handles outstanding", cyc, cyc - start, ref_model.outstanding);
-
-    for (int c = 0; c < 4; c++) begin
-      for (int dp = 0; dp < 16; dp++) begin
-        int key = wl_key(c, dp >> 1, dp % 2, 1500 + 16 * c + dp, 0);
-        if (dp_confirms[c][dp] != 1 || dp_verifies[c][dp] != 1)
-          fail($sformatf("planes: ch%0d die %0d plane %0d took %0d program-confirms and %0d read-verifies, expected one each",
-                         c, dp >> 1, dp % 2, dp_confirms[c][dp], dp_verifies[c][dp]));
-        if (!ref_model.wls.exists(key) || ref_model.wls[key].state != WL_DONE)
-          fail($sformatf("planes: %s was not released", key_name(key)));
-      end
-      $display("planes: channel %0d confirms %p", c, dp_confirms[c]);
-      $display("planes: channel %0d verifies %p", c, dp_verifies[c]);
-    end
-    if (!quiet) begin
-      ref_model.dump();
-      report();
-      $finish;
-    end
-  endtask
-
   // Load pending (CHn_STATUS [27]) against the wordline boundary, with the
   // other channels streaming.
   // 1. Write-then-revert on channel 3, in two steps. A: the last
@@ -2717,12 +2665,17 @@ module osp_tb;
     return s;
   endfunction
 
+  // kept in cycle order, since planes plans confirms and read-verifies apart
   function automatic void queue_status(int ch, int dp, bit verify, bit failed, longint at, bit ends);
     timed_status_t t;
+    int            i = timed_status[ch].size();
     t.word = status_for(dp, verify, failed);
     t.cycle = at;
     t.ends_operation = ends;
-    timed_status[ch].push_back(t);
+    while (i > 0 && timed_status[ch][i - 1].cycle > at) i--;
+    if (i > 0 && timed_status[ch][i - 1].cycle == at)
+      fail($sformatf("%s: ch%0d has two statuses planned for cycle %0d", phase, ch, at));
+    timed_status[ch].insert(i, t);
   endfunction
 
   // A last TLC wordline whose bit-page 2 the FIC holds at the command port
@@ -2909,6 +2862,213 @@ module osp_tb;
       if (value != fails[c] + 1)
         fail($sformatf("early_status: CH%0d_FAILS reads %0d, expected %0d for the third wordline, whose read-verify took the failing status",
                        c, value, fails[c] + 1));
+    end
+  endtask
+
+  // One TLC wordline on each of the 16 die-planes of every channel, each the
+  // only and last wordline of its block, so that each is programmed at once
+  // and verified after its own program status. The die-planes are sent in a
+  // shuffled order on each channel. A die-plane that misses its status
+  // leaves its wordline in flight, so the run stops waiting well inside the
+  // stuck watchdog and names it.
+  //
+  // Every wordline also sees a program status with the fail bit in the cycle
+  // before its program-confirm is first offered, and a verify status with
+  // the fail bit in the cycle before its read-verify is first offered. Both
+  // must be ignored. The FIC holds the last program-setup of each wordline
+  // until a planned cycle, as in early_status. A first wordline on each
+  // channel, in a block of its own on the die-plane sent last, measures the
+  // cycles from the held setup's take to the confirm's first offer (d) and
+  // from the program status to the read-verify's first offer (l). It gets no
+  // early statuses itself.
+  int       planes_key [4][16];
+  int       planes_first [4];
+  longint   planes_d [4];
+  longint   planes_l [4];
+  bit       planes_confirm_early [int];
+  bit       planes_verify_early [int];
+
+  // one held setup for each of the 17 wordlines
+  task automatic planes_confirms(int ch);
+    for (int n = 0; n < 17; n++) begin
+      cmd_t   command;
+      int     key;
+      int     dp;
+      bit     first;
+      longint at;
+      longint start;
+      while (!(knob.cmd_limit[ch] && fic_setup_waiting[ch])) @(negedge clk);
+      command = ch_cmd[ch];
+      key = cmd_key(ch, command);
+      dp = int'(command.die) * 2 + int'(command.plane);
+      first = key == planes_first[ch];
+      if (command.bitpage != 2)
+        fail($sformatf("planes: bit-page %0d of %s held at the command port, expected bit-page 2", command.bitpage, key_name(key)));
+
+      // failing program status, then the take
+      plan_release(at);
+      if (!first && planes_d[ch] > 0) queue_status(ch, dp, 0, 1, at + planes_d[ch] - 1, 0);
+      else if (!first) fail($sformatf("planes: %s held before the first wordline gave the confirm's latency", key_name(key)));
+      release_setup(ch, at);
+
+      // confirm's first offer
+      start = cyc;
+      while (!confirm_offer.exists(key) && cyc - start < 500) @(negedge clk);
+      if (!setup_take.exists(key) || setup_take[key] != at || !confirm_offer.exists(key)) begin
+        fail($sformatf("planes: bit-page 2 of %s taken in cycle %0d, expected %0d, confirm %0s", key_name(key),
+                       setup_take.exists(key) ? setup_take[key] : -1, at, confirm_offer.exists(key) ? "offered" : "not offered"));
+        continue;
+      end
+      if (first) begin
+        planes_d[ch] = confirm_offer[key] - at;
+        continue;
+      end
+      expect_offer(confirm_offer, key, at + planes_d[ch], 0);
+      if (confirm_offer[key] == at + planes_d[ch]) planes_confirm_early[key] = 1;
+    end
+  endtask
+
+  // A program status seen on the port is looked up in the reference model a
+  // cycle later. Only the FIC's own ones are found there, not the failing
+  // ones that planes_confirms sends.
+  task automatic planes_verifies(int ch);
+    int     first_dp = (planes_first[ch] >> 20) & 15;
+    longint seen = -1;
+    int     seen_dp = 0;
+    longint first_status = -1;
+    int     planned_key [$];
+    longint planned_at [$];
+    int     done = 0;
+    while (done < 17) begin
+      @(negedge clk);
+
+      // program status of the cycle before
+      if (seen >= 0) begin
+        int key = planes_key[ch][seen_dp];
+        if (seen_dp == first_dp && ref_model.wls.exists(planes_first[ch]) && ref_model.wls[planes_first[ch]].prog_cyc == seen)
+          key = planes_first[ch];
+        if (ref_model.wls.exists(key) && ref_model.wls[key].prog_done && ref_model.wls[key].prog_cyc == seen) begin
+          if (key == planes_first[ch]) begin
+            first_status = seen;
+          end else if (planes_l[ch] < 3) begin
+            fail($sformatf("planes: program status of %s with no usable read-verify latency (%0d cycles)", key_name(key), planes_l[ch]));
+            done++;
+          end else begin
+            queue_status(ch, seen_dp, 1, 1, seen + planes_l[ch] - 1, 0);
+            planned_key.push_back(key);
+            planned_at.push_back(seen + planes_l[ch]);
+          end
+        end
+        seen = -1;
+      end
+      if (ch_sts_valid[ch] === 1'b1 && ch_sts[ch][4] === 1'b0) begin
+        seen = cyc;
+        seen_dp = int'(ch_sts[ch][2:0]) * 2 + int'(ch_sts[ch][3]);
+      end
+
+      // read-verify offers
+      if (first_status >= 0 && verify_offer.exists(planes_first[ch])) begin
+        planes_l[ch] = verify_offer[planes_first[ch]] - first_status;
+        first_status = -1;
+        done++;
+      end
+
+      if (planned_key.size() > 0 && (verify_offer.exists(planned_key[0]) || cyc > planned_at[0] + 500)) begin
+        int     key = planned_key.pop_front();
+        longint at = planned_at.pop_front();
+        expect_offer(verify_offer, key, at, 1);
+        if (verify_offer.exists(key) && verify_offer[key] == at) planes_verify_early[key] = 1;
+        done++;
+      end
+    end
+  endtask
+
+  task automatic test_planes();
+    int     order [16];
+    longint start;
+    bit     quiet = 0;
+    max_cycles = 260000;
+    for (int c = 0; c < 4; c++) knob.setup_hold[c] = 1;
+
+    // shuffled die-planes, behind the first wordline
+    for (int c = 0; c < 4; c++) begin
+      desc_t q [$];
+      desc_t first [$];
+      foreach (order[i]) order[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        int j = range(0, i);
+        int t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+      foreach (order[i]) begin
+        planes_key[c][order[i]] = wl_key(c, order[i] >> 1, order[i] % 2, 1500 + 16 * c + order[i], 0);
+        void'(build_wl(q, c, order[i], 1500 + 16 * c + order[i], 0, 0, 1, 1, 0));
+      end
+      planes_first[c] = wl_key(c, order[15] >> 1, order[15] % 2, 1490 + c, 0);
+      void'(build_wl(first, c, order[15], 1490 + c, 0, 0, 1, 1, 0));
+      foreach (first[i]) lane_q[c].push_back(first[i]);
+      foreach (q[i]) lane_q[c].push_back(q[i]);
+      planes_d[c] = -1;
+      planes_l[c] = -1;
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      fork
+        automatic int ch = c;
+        planes_confirms(ch);
+        planes_verifies(ch);
+      join_none
+    end
+    push_lanes();
+
+    start = cyc;
+    while (!quiet && cyc - last_progress < STUCK_CYCLES / 2) begin
+      @(posedge clk);
+      quiet = ref_model.outstanding == 0 && ftl_q.size() == 0 && !ftl_busy && bm_idle;
+      for (int c = 0; c < 4; c++) if (!fic_idle[c]) quiet = 0;
+    end
+    $display("planes: cycle %0d, %0d cycles after the first descriptor, %0d handles outstanding", cyc, cyc - start, ref_model.outstanding);
+
+    // counts, releases and early statuses
+    for (int c = 0; c < 4; c++) begin
+      int early = 0;
+      if (!ref_model.wls.exists(planes_first[c]) || ref_model.wls[planes_first[c]].state != WL_DONE)
+        fail($sformatf("planes: %s was not released", key_name(planes_first[c])));
+      for (int dp = 0; dp < 16; dp++) begin
+        int key = planes_key[c][dp];
+        bit passed;
+        int expected = dp == ((planes_first[c] >> 20) & 15) ? 2 : 1;
+        if (dp_confirms[c][dp] != expected || dp_verifies[c][dp] != expected)
+          fail($sformatf("planes: ch%0d die %0d plane %0d took %0d program-confirms and %0d read-verifies, expected %0d each",
+                         c, dp >> 1, dp % 2, dp_confirms[c][dp], dp_verifies[c][dp], expected));
+        if (!ref_model.wls.exists(key) || ref_model.wls[key].state != WL_DONE) begin
+          fail($sformatf("planes: %s was not released", key_name(key)));
+          continue;
+        end
+        if (!ref_model.wls[key].prog_done)
+          fail($sformatf("planes: %s released without a program status from the FIC", key_name(key)));
+        passed = 1;
+        for (int bp = 0; bp < 3; bp++) begin
+          int h = ref_model.wls[key].handles[bp];
+          if (!release_code.exists(h) || release_code[h] != REL_PASS) passed = 0;
+        end
+        if (!passed) fail($sformatf("planes: %s released with codes%s, expected %0d for each", key_name(key), release_codes(key), REL_PASS));
+        if (!planes_confirm_early.exists(key))
+          fail($sformatf("planes: %s had no failing program status in the cycle before its program-confirm's first offer", key_name(key)));
+        if (!planes_verify_early.exists(key))
+          fail($sformatf("planes: %s had no failing verify status in the cycle before its read-verify's first offer", key_name(key)));
+        if (planes_confirm_early.exists(key) && planes_verify_early.exists(key)) early++;
+      end
+      $display("planes: channel %0d confirms %p", c, dp_confirms[c]);
+      $display("planes: channel %0d verifies %p", c, dp_verifies[c]);
+      $display("planes: channel %0d confirm %0d cycles after the held setup's take, read-verify %0d after the program status, %0d of 16 wordlines with both early statuses",
+               c, planes_d[c], planes_l[c], early);
+    end
+    if (!quiet) begin
+      ref_model.dump();
+      report();
+      $finish;
     end
   endtask
 
