@@ -778,8 +778,16 @@ of its own by name) and the snapshot unit bench.
        bit-pages after a wordline's program status, during its verify and
        while its release waits; then ``rst_n`` alone. Its first
        descriptors are offered before the first load after power-on, so it
-       fails if they are taken out of queue order.
-     - DR-18, DR-19, DR-29
+       fails if they are taken out of queue order. Two more phases follow,
+       each after ``rst_n`` alone: early_status (on every channel, program
+       and verify statuses with the fail bit two and one cycles before the
+       first offer of the confirm or read-verify, which must be ignored,
+       and statuses in the cycle of the first offer, which must be taken)
+       and release_hold (a second bit-page 1 sent while one to three
+       release words of its wordline wait at ``rel_``, TLC and QLC, which
+       must be rejected, with ``CHn_STATUS`` [26:21] counting the entry).
+       ``+test=early_status`` and ``+test=release_hold`` run each alone.
+     - DR-18, DR-19, DR-29, DR-48, DR-49
    * - ``load_pending``
      - With traffic on the other channels: the write-then-revert case on
        channel 3; on every channel in turn, a QLC wordline held at its
@@ -798,9 +806,22 @@ of its own by name) and the snapshot unit bench.
        every handle is released once. It catches mutant 21 of the
        partition's draw (bit 1 of the state of die 7 plane 0 stuck at 0),
        which the other runs miss because their traffic seldom reaches that
-       die-plane. It is about 200,000 cycles long, since 48 pages of 4,096
-       words must pass each channel.
-     - none
+       die-plane. Every one of those wordlines also gets a failing program
+       status in the cycle before its program-confirm is first offered and
+       a failing verify status in the cycle before its read-verify is first
+       offered, both to be ignored, timed from a first wordline that
+       measures the two delays. It is about 213,000 cycles long, since 51
+       pages of 4,096 words must pass each channel.
+     - DR-49
+   * - snapshot unit bench
+     - ``make test-snapshot-reset``: the APB, configuration and status
+       units alone at 1.111 and 10 ns, through 646 ``rst_n`` pulses of 2 to
+       20 cycles placed after the ``pclk`` side has seen the acknowledge,
+       after the ``clk`` acknowledge, after a snapshot request and after a
+       configuration request. It counts captures for each request and
+       fails on a change of the holding registers within a ``clk`` period
+       of a copy. Not a sign-off bench, since it is not a bench of the top.
+     - DR-50
    * - ``osp_chan_edge_tb``
      - The partition alone at its ports, around resets: each offer gets
        exactly one answer, answers and retention events are quiet in reset,
