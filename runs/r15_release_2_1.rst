@@ -313,6 +313,23 @@ which worked harder for a setup slack 9 ps lower. Its leakage, an estimate
 (``make leakage-LEVEL``), rose by a quarter, which the workload's power
 does not show (24.85 against 24.86 mW). No run was made to win it back.
 
+Release run
+-----------
+
+Release 2.1 is ``189e322``. Its ``make signoff`` in a fresh clone, with
+``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=10`` alone,
+passed 25 of 25 steps in 4,641 s (build 148 s, partition 1,348 s, top
+1,789 s, the load pending check's fault copies 1,088 s). The DEFs equal the
+working build's (``599d5987...`` and ``479da5c6...``), S67 and S68 ended
+SIGNOFF PASS with record 16 of 16 and 17 of 17 against the file that S65
+and S66 wrote, F15 equals F14, the manifest of H14 names release 2.1 at
+``189e322`` (clean), and ``git status`` was clean at the end. S68's top
+draw, with the changed ``planes``, caught 28 of 30 and 19 of 20: mutant 6
+is caught, and the survivors are 7, 17 and 102 (control, bit 17 of a reject
+counter, as in earlier releases). Excerpt:
+``runs/signoff/release_2_1_s67_s68.txt``. CI of the release commit was not
+run by hand before landing; it runs on the landing.
+
 Not run or open
 ---------------
 
@@ -320,11 +337,15 @@ Not run or open
   class report (4.3 ps short, 17.1 ps in release 2.0); flat timing, which
   the margin stands in for, passes.
 - Top mutant 17 survives sign-off's draw, and is caught only by the unit
-  bench; top 7 and partition 14 and 16 as in earlier releases.
+  bench; top 7 and 102 and partition 14 and 16 as in earlier releases.
 - The bench takes 58 to 72 s in sign-off, above its advice of 40 s, since
   ``faults`` and ``planes`` grew.
 - The snapshot unit bench sees captures as changes of the holding
   registers, so a second capture of unchanged values would pass; the
   bench drives changing counters for that reason.
+- The run ``retention`` still holds ``rst_n`` low for one cycle while a
+  release word waits, shorter than the two cycles that the interface now
+  asks of a reset pin. The design takes it, and the run was kept as it
+  was, since no run may be weakened.
 - SRAM paths, power and IR drop are estimates; DRC ran on sampled windows;
   ASAP7 has no LVS deck.
