@@ -12,7 +12,7 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
 F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade, and
-``r15_release_2_1`` (S62 to S66, F14, H13). S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
+``r15_release_2_1`` (S62 to S68, F14, F15, H13, H14); S67, S68, F15 and H14 are the release run that names release 2.1 by ``189e322`` (excerpt in ``runs/signoff/release_2_1_s67_s68.txt``). S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
 and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
 S52, F11 and H10 the release run that names release 1.3 by ``619848e``
 (DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
@@ -1177,6 +1177,46 @@ and area).
      - 
      - 
      - 
+     - 82,727 die
+   * - S67
+     - ``osp_chan``
+     - release 2.1 named by ``189e322``: ``make signoff`` of a fresh clone with ``SIGNOFF_JOBS=10`` and no other flag
+     - sign-off, PASS (record 16 of 16)
+     - +73.1
+     - 0
+     - +11.5
+     -
+     - 0 judged
+     - 12,999 die
+   * - S68
+     - ``moshi_osp``
+     - the same ``make signoff``, 25 of 25 steps passed in 4,641 s, ``git status`` clean
+     - sign-off, PASS (30 passed, record 17 of 17)
+     - +27.1
+     - 0
+     - +11.2
+     -
+     - 0 judged
+     - 82,727 die
+   * - F15
+     - both, flat
+     - S67 and S68 parasitics, the same ``make signoff``
+     - flat timing, pass
+     - +26.6
+     - 0
+     - +11.2
+     -
+     -
+     -
+   * - H14
+     - ``moshi_osp``
+     - views from S67 and S68, the same ``make signoff``; manifest of release 2.1 at ``189e322`` (clean)
+     - hand-off and its checks, pass
+     -
+     -
+     -
+     -
+     -
      - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
