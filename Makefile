@@ -19,7 +19,7 @@ include tools/tools.mk
 OPENROAD ?= openroad
 
 .PHONY: all help ci signoff decap-cells ci-flow test-floorplan-check test-floorplan-spares test-scan-shift-spares \
-  test-load-pending-check views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
+  test-load-pending-check test-reuse-faults views-osp_chan handoff check-handoff test-handoff-pins test-handoff-timing \
   $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) scan-$(level) \
     place-$(level) cts-$(level) route-$(level) final-$(level) eco-$(level) gds-$(level) \
     picture-$(level) placed-picture-$(level) spares-$(level) check-$(level) \
@@ -53,6 +53,7 @@ help:
 	@echo "test-floorplan-spares   the floorplan check refusing the partition without one spare group"
 	@echo "test-scan-shift-spares  the scan shift bench refusing a chain that takes a spare flop"
 	@echo "test-load-pending-check bench run load_pending failing on each fault copy of the RTL"
+	@echo "test-reuse-faults       bench osp_reuse_tb failing on each fault copy of the RTL"
 	@echo "test-snapshot-reset     the snapshot handshake's unit bench across rst_n pulses"
 	@echo "signoff                 every level rebuilt to GDS, signed off, and the project's checks"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -370,6 +371,12 @@ test-scan-shift-spares: $(CHECK_NETLIST_osp_chan) $(CHECK_CHAINS_osp_chan)
 # slow clear and a lost load), and pass on the RTL itself.
 test-load-pending-check:
 	tests/cases/load_pending_faults.sh $(CHECKS)/test_load_pending
+
+# The second top bench must fail on each fault copy in tests/cases: record_pool
+# on a free map that loses records, verify_wait on a scoreboard that completes
+# an entry without its verify status.
+test-reuse-faults:
+	tests/cases/reuse_faults.sh $(CHECKS)/test_reuse_faults
 
 # Every landing: bench and mutants, partition flow with its checks,
 # equivalence and the early sign-off of both levels

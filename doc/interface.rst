@@ -364,7 +364,8 @@ Release word
 The retention latency, from the cycle in which a verify status is valid at a
 ``chN_sts`` pin to the cycle in which the first release word of that
 wordline is valid at ``rel_``, is at most 6 cycles when ``rel_ready`` is 1
-and no other release is pending. The design gives 5.
+and no other release is pending. In that case this design gives exactly 5
+cycles.
 
 Rejects
 -------

@@ -67,6 +67,7 @@ step scan-shift-refuses make test-scan-shift test-scan-shift-spares
 step floorplan-check-refuses make test-floorplan-check
 step reset-check-refuses make test-reset-check
 step load-pending-check-refuses make test-load-pending-check
+step reuse-bench-refuses make test-reuse-faults
 step flat-timing-refuses make test-flat-timing TOP_OUT=build/signoff/moshi_osp_900 PARTITION_OUT=build/signoff/osp_chan_900
 step handoff-pins-refuses make test-handoff-pins HANDOFF_RUNS="${SIGNOFF_RUNS:-}"
 step handoff-timing-refuses make test-handoff-timing

@@ -68,6 +68,15 @@ output_ns = [0.0, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# A second bench of the top for traffic that the first bench's twelve runs
+# leave out: a channel's record pool taken round after a slot frees, and
+# rejects while entries wait for their read-verify, with the retention
+# latency held to the 5 cycles that the interface gives.
+[[extra_bench]]
+top = "osp_reuse_tb"
+files = ["tb/osp_ref_pkg.sv", "tb/osp_ftl.sv", "tb/osp_bufmgr.sv", "tb/osp_fic.sv", "tb/osp_reuse_tb.sv"]
+plusargs = ["+test=record_pool", "+test=verify_wait"]
+
 # gather SRAM
 [[macro]]
 name = "fakeram_256x64"
