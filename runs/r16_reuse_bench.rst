@@ -110,6 +110,18 @@ unchanged at 28 of 30 and 19 of 20, with the same survivors 7, 17 and 102;
 the second bench ran on each of them and caught none. Coverage stays at
 99.7% of lines and 98.8% of branches.
 
+One ``make signoff`` of a fresh clone of ``c267ff3``, with ``build/`` a
+link to an empty cache folder and ``SIGNOFF_JOBS=10``, passed all 26 steps
+in 10,368 s, and ``git status`` was clean at its end. Its DEFs equal
+release 2.1's (``599d5987...`` and ``479da5c6...``). The partition (S70)
+and the top (S71) each ended SIGNOFF PASS with every ``record`` item passed,
+with the figures of release 2.1: top setup +27.1 ps, hold +11.2 ps at FF,
+113.02 mW. S71's mutant check ran both benches and caught 28 of 30 and 19
+of 20 (the same survivors). Flat timing F16 equals F15, the hand-off H15
+passed, and the new step ``reuse-bench-refuses`` passed in 169 s. The
+fault copies of the load pending check took 3,171 s of the run, against
+1,088 s in release 2.1's run. Excerpt: ``runs/signoff/reuse_bench_s69_s71.txt``.
+
 Not done and still open
 -----------------------
 

@@ -12,7 +12,7 @@ freeze, S14 to S19), ``r07_top_margins`` (T6, T7, S20, S21, F2),
 D1 to D5, F3, H2) and ``r10_release_1_1`` (S28 to S37, E1, F4 to F7,
 H3 to H6), ``r11_spare_cells`` and ``r12_release_1_2`` (S38 to S46, E2,
 F8, H7), ``r13_release_1_3`` (E3, S49, S50, F10, H9), ``r14_release_2_0`` (P3, P4, S53 to S59, N1, N2, X1, F12, H11), the 900 MHz grade, and
-``r15_release_2_1`` (S62 to S68, F14, F15, H13, H14), ``r16_reuse_bench`` (S69, the top's second bench); S67, S68, F15 and H14 are the release run that names release 2.1 by ``189e322`` (excerpt in ``runs/signoff/release_2_1_s67_s68.txt``). S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
+``r15_release_2_1`` (S62 to S68, F14, F15, H13, H14), ``r16_reuse_bench`` (S69 to S71, F16, H15, the top's second bench); S67, S68, F15 and H14 are the release run that names release 2.1 by ``189e322`` (excerpt in ``runs/signoff/release_2_1_s67_s68.txt``). S60, S61, F13 and H12 are the release run that names release 2.0 by ``379d05a`` (excerpt in ``runs/signoff/release_2_0_s60_s61.txt``). S47, S48, F9
 and H8 are the release run that names release 1.2 by ``466e5a4``; S51,
 S52, F11 and H10 the release run that names release 1.3 by ``619848e``
 (DEF digests ``f7126eb3...`` for the partition, ``59dbb134...`` for the
@@ -1228,6 +1228,46 @@ and area).
      -
      -
      -
+   * - S70
+     - ``osp_chan``
+     - ``c267ff3``: ``make signoff`` of a fresh clone with ``SIGNOFF_JOBS=10``, the layout of release 2.1 (DEF ``599d5987...``)
+     - sign-off, PASS (29 passed, record 16 of 16)
+     - +73.1
+     - 0
+     - +11.5
+     -
+     - 0 judged
+     - 12,999 die
+   * - S71
+     - ``moshi_osp``
+     - the same ``make signoff`` (DEF ``479da5c6...``), 26 of 26 steps passed in 10,368 s, ``git status`` clean
+     - sign-off, PASS (30 passed, record 17 of 17; mutants with both benches 28 of 30, 19 of 20)
+     - +27.1
+     - 0
+     - +11.2
+     -
+     - 0 judged
+     - 82,727 die
+   * - F16
+     - both, flat
+     - S70 and S71 parasitics, the same ``make signoff``
+     - flat timing, pass
+     - +26.6
+     - 0
+     - +11.2
+     -
+     -
+     -
+   * - H15
+     - ``moshi_osp``
+     - views from S70 and S71, the same ``make signoff``; manifest of release 2.1 at ``c267ff3`` (clean)
+     - hand-off and its checks, pass
+     -
+     -
+     -
+     -
+     -
+     - 82,727 die
 
 S26 and S27 come from one ``make signoff`` of a fresh clone of ``11413f5``,
 with ``build/`` a link to an empty cache folder and ``SIGNOFF_JOBS=12``.
